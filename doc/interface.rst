@@ -1,0 +1,433 @@
+Oneida-SCL interface
+====================
+
+Oneida-SCL has one clock, ``vclk``, and one reset, ``vrst_n``. Every input is sampled by a
+flip-flop at its pin and every output is driven by a flip-flop, so all timing below is counted
+in ``vclk`` cycles at the ports. A cycle in which an input is seen means the rising edge of
+``vclk`` at which the port flip-flop captures it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - ``vclk``
+     - in
+     - 1
+     - west
+     - 162 MHz video clock; 50 MHz in scan shift
+   * - ``vrst_n``
+     - in
+     - 1
+     - west
+     - reset, active low, asserted asynchronously, released through two synchronizer stages
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - west
+     - input beat: pixel pair or register write
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - west
+     - bit 0 marks the first beat of a frame or of a configuration packet, bit 1 every beat of a packet
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - last beat of a row or of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - west
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west
+     - the block accepts the beat
+   * - ``m_axis_tdata``
+     - out
+     - 16
+     - east
+     - output pixel, zero while ``m_axis_tvalid`` is low
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - east
+     - first pixel of an output frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - east
+     - last pixel of an output line
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - pixel valid; there is no TREADY and the encoder must take every pixel
+   * - ``vtg_line_start``
+     - in
+     - 1
+     - east
+     - line-start strobe from the video timing generator
+   * - ``err_underrun``
+     - out
+     - 1
+     - east
+     - one-cycle pulse with the first pixel of a black line
+   * - ``err_strobe``
+     - out
+     - 1
+     - east
+     - one-cycle pulse for an ignored strobe
+   * - ``err_input``
+     - out
+     - 1
+     - east
+     - one-cycle pulse for each input error
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - scan test mode, bypasses the reset synchronizer
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - scan chain outputs; tied low in the RTL and driven by the chains after scan insertion
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Input stream
+------------
+
+A transfer takes place in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high. The DMA must hold a beat stable while ``s_axis_tvalid`` is high and ``s_axis_tready`` is
+low. ``s_axis_tready`` is registered, so it may be high in a cycle in which the DMA has nothing
+to send.
+
+.. list-table:: Beat kinds
+   :header-rows: 1
+
+   * - ``tuser[1:0]``
+     - Beat
+   * - ``01``
+     - first beat of a frame, which is the first pixel pair of row 0
+   * - ``00``
+     - any other pixel pair of a frame
+   * - ``11``
+     - first beat of a configuration packet, itself a register write
+   * - ``10``
+     - any other beat of a configuration packet
+
+A pixel beat carries two pixels of one row.
+
+.. list-table:: Pixel beat
+   :header-rows: 1
+
+   * - Bits
+     - Sample
+   * - 7:0
+     - Y of the even pixel (Y0)
+   * - 15:8
+     - Cb of the pair
+   * - 23:16
+     - Y of the odd pixel (Y1)
+   * - 31:24
+     - Cr of the pair
+
+A row of a frame holds ``SRC_WIDTH / 2`` beats and ends with ``tlast``. The frame holds
+``SRC_HEIGHT`` rows. The DMA sends, for each frame, the rows from one above the crop to two
+below its last output line where the picture has them, at full width, and the crop origin
+counts from the first row and column that are delivered.
+
+A packet beat is a register write with the address in bits 31:24 and the data in bits 23:0.
+The last beat of a packet has ``tlast``.
+
+Output stream
+-------------
+
+An output line holds ``OUT_WIDTH`` pixels, one in each cycle with no gap.
+
+.. list-table:: Output pixel
+   :header-rows: 1
+
+   * - Bits
+     - Sample
+   * - 7:0
+     - Y
+   * - 15:8
+     - Cb on even pixels, Cr on odd pixels (the first pixel of a line is pixel 0)
+
+``m_axis_tuser`` is high with pixel 0 of line 0 of an output frame, and ``m_axis_tlast`` with
+the last pixel of every line. A black line has Y 16 and Cb and Cr 128 in every pixel.
+
+Registers
+---------
+
+Every register write goes to the shadow bank. When the first beat of a frame is accepted the
+shadow bank is copied to the pending bank, which the input side uses for that frame. When an
+output frame starts it takes the pending bank, which the output side uses for that frame. A
+write whose value is out of range stores the nearest value in range and pulses ``err_input``.
+A write to an address that is not listed is ignored and pulses ``err_input``.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Range
+     - Description
+   * - 0x00
+     - ``SRC_WIDTH``
+     - 11:0
+     - 1920
+     - 2 to 2048, even
+     - pixels in each delivered row; an odd value stores the next lower even value
+   * - 0x01
+     - ``SRC_HEIGHT``
+     - 10:0
+     - 1080
+     - 1 to 2047
+     - delivered rows in each frame
+   * - 0x02
+     - ``OUT_WIDTH``
+     - 10:0
+     - 1920
+     - 2 to 1920, even
+     - pixels in each output line; an odd value stores the next lower even value
+   * - 0x03
+     - ``OUT_HEIGHT``
+     - 10:0
+     - 1080
+     - 1 to 2047
+     - lines in each output frame
+   * - 0x04
+     - ``ORIGIN_X``
+     - 10:0
+     - 0
+     - 0 to 2047
+     - crop origin column
+   * - 0x05
+     - ``ORIGIN_Y``
+     - 10:0
+     - 0
+     - 0 to 2047
+     - crop origin row
+   * - 0x06
+     - ``FRAC_X``
+     - 15:0
+     - 0
+     - any
+     - starting fraction of each line, 16 fraction bits
+   * - 0x07
+     - ``FRAC_Y``
+     - 15:0
+     - 0
+     - any
+     - starting fraction of each frame, 16 fraction bits
+   * - 0x08
+     - ``STEP_X``
+     - 16:0
+     - 0x10000
+     - 0x02000 to 0x10000
+     - horizontal step, 1.16 unsigned (0x10000 is 1x, 0x02000 is 8x)
+   * - 0x09
+     - ``STEP_Y``
+     - 16:0
+     - 0x10000
+     - 0x02000 to 0x10000
+     - vertical step
+   * - 0x0A
+     - ``ENERGY_MIN``
+     - 23:0
+     - 4096
+     - any
+     - tensor trace below which coherence is zero
+   * - 0x0B
+     - ``COHERENCE_MIN``
+     - 4:0
+     - 4
+     - 0 to 16
+     - coherence below which it is taken as zero
+   * - 0x0C
+     - ``ALIAS_T1``
+     - 12:0
+     - 512
+     - any
+     - first alias threshold
+   * - 0x0D
+     - ``ALIAS_T2``
+     - 12:0
+     - 1024
+     - any
+     - second alias threshold
+   * - 0x0E
+     - ``ALIAS_T3``
+     - 12:0
+     - 2048
+     - any
+     - third alias threshold
+   * - 0x10
+     - ``KERNEL_INDEX``
+     - 9:0
+     - 0
+     - any
+     - bit 9 table (0 luma, 1 chroma), bits 8:1 entry (bandwidth in 8:7, phase in 6:1), bit 0 half
+   * - 0x11
+     - ``KERNEL_DATA``
+     - 23:0
+     - none
+     - any
+     - two signed 12-bit taps; bits 11:0 are tap 2h and bits 23:12 tap 2h+1, where h is the half
+
+Bits above a register's width are ignored. Bits above the stated range (for example bit 11 of
+``ORIGIN_X``) are ignored without an error.
+
+Kernel tables
+~~~~~~~~~~~~~
+
+Each table holds 256 kernels, addressed by bandwidth (2 bits) and phase (6 bits). A kernel is
+four signed 12-bit taps; tap 0 weights the sample before the position (n-1) and tap 3 the
+sample at n+2. Taps are meant to sum to 1024, which the block does not check.
+
+A ``KERNEL_DATA`` write stores one half of the entry that ``KERNEL_INDEX`` names, and then
+``KERNEL_INDEX`` counts up by one, wrapping from 0x3FF to 0. The entry is written into the
+table when its second half (half 1) is written; a half-0 write only holds its two taps. Kernel
+writes do not use the banks: they reach the tables directly, but only once every output frame
+whose input started before the packet has ended (see Ordering).
+
+After reset a loader writes the linear kernel (0, 1024 - 16p, 16p, 0) into every entry of both
+tables, where p is the phase. It takes 256 cycles.
+
+Frames and lines
+----------------
+
+Input frames
+~~~~~~~~~~~~
+
+A frame opens when its first beat is accepted. It closes at the ``tlast`` of row
+``SRC_HEIGHT - 1``, or earlier when the first beat of another frame or of a packet is accepted.
+A frame that closes early keeps its complete rows, and rows it lacks take the value of its last
+complete row. A frame that closes with no stored row is discarded with its pending bank and
+pulses ``err_input``; if an output frame has already taken it, the rest of that output frame is
+black. Rows of a frame whose output frame has ended are accepted and dropped.
+
+Of each frame the block stores only the rows from ``r_lo`` to ``r_hi``:
+
+* ``n_first = ORIGIN_Y`` and ``n_last = (ORIGIN_Y * 65536 + FRAC_Y + (OUT_HEIGHT - 1) * STEP_Y) >> 16``
+* ``r_lo = clamp(n_first - 1, 0, SRC_HEIGHT - 1)`` and ``r_hi = clamp(n_last + 2, 0, SRC_HEIGHT - 1)``
+
+Other rows are accepted and dropped. A stored row goes into a free slot of the line buffer. The
+block holds ``s_axis_tready`` low while the next row to be stored has no free slot.
+
+A row with fewer than ``SRC_WIDTH / 2`` beats (a short row) is padded to full width by repeating
+its last pixel pair, with ``s_axis_tready`` low while the padding is written, and pulses
+``err_input``. Beats of a long row beyond ``SRC_WIDTH / 2`` are dropped and the row pulses
+``err_input`` at its ``tlast``. A first beat of a frame inside a row discards that partial row,
+closes the frame and pulses ``err_input``. Pixel beats that arrive while no frame is open are
+accepted and dropped, and pulse ``err_input`` once for each ``tlast`` among them. Each cause of
+``err_input`` gives exactly one pulse, within eight cycles of the beat that causes it (for a
+held beat, of the cycle in which it reaches the block).
+
+A row counts as complete for a strobe if its last beat (or, for a short row, its last padding
+cycle) was accepted at least two cycles before the cycle in which the strobe is seen. A row whose
+last beat is accepted in the cycle before the strobe is not complete for it.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet's register writes take one cycle each and are never held. A ``KERNEL_DATA`` write is
+accepted, but it is not carried out, and the beats after it are held with ``s_axis_tready`` low,
+until no input frame is waiting in the pending bank and no output frame is in progress. The first
+beat of a packet closes the open frame.
+
+The first beat of a frame is accepted, but the frame does not open, and the beats after it are
+held with ``s_axis_tready`` low, while the pending bank holds a frame that no output frame has
+taken yet. The frame before it closes when the beat is accepted.
+
+Output frames and lines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing generator sends one strobe for each active line and none in vertical blanking. A
+strobe is a cycle in which ``vtg_line_start`` is seen high after a cycle in which it was seen
+low. For each strobe the block measures the gap since the strobe before it, in cycles,
+saturating at 2^20 - 1. A strobe starts an output frame when its gap G and the gap before it
+G' satisfy 2G > 3G'. The first two strobes after reset never start a frame, because they have no
+G'.
+
+An output frame takes the pending bank if it holds a frame, and the frame then leaves the
+pending bank. If the pending bank is empty the frame is unready: it keeps the output side's
+previous settings and all its lines are black. An output frame ends after ``OUT_HEIGHT`` lines,
+or when the next output frame starts. Strobes after the last line of a frame and before the next
+frame start send nothing and flag nothing.
+
+Inside an output frame each strobe sends the next line, unless a line is being sent, from its
+strobe to its last pixel. Such a strobe is ignored and pulses ``err_strobe`` two cycles after it
+is seen. Line ``y`` sits at row position
+``ORIGIN_Y * 65536 + FRAC_Y + y * STEP_Y``, so its row ``n`` is that value shifted right by 16,
+and it reads rows ``n - 1`` to ``n + 2``, each clamped to the frame. The line is sent with image
+data if the frame has closed, or if the row ``min(n + 2, SRC_HEIGHT - 1)`` is complete for the
+strobe. Otherwise it is sent black and ``err_underrun`` pulses with its first pixel.
+
+The first pixel of a line leaves a fixed number of cycles after its strobe is seen, at most 24
+and the same for every line, ratio, crop and frame. Pixels follow one in each cycle.
+
+Ordering
+--------
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Kernel write and kernel read
+     - The write waits until the output side has ended every frame whose input started before
+       the packet. Later frames cannot start first, because their first beat follows the
+       packet in the stream. No kernel table is written while a line reads it.
+   * - Slot write and slot reads
+     - A slot is written only while free. A slot holds a row until no later line of its frame
+       can read it; the last complete row of the frame being sent is always kept. The slot being
+       written is never read.
+   * - Packet during a frame
+     - The packet closes the frame; its register writes reach the shadow bank at once and take
+       effect at the next frame's first beat.
+   * - Strobe during a line
+     - Ignored, with ``err_strobe``; it still counts for the gap measurement.
+   * - Strobe while a line's rows are incomplete
+     - The line is sent black at the same latency, with ``err_underrun``.
+   * - Frame start inside a row
+     - The partial row is discarded and the frame closes, with ``err_input``; the new frame
+       opens once the pending bank is free.
+   * - Reset in mid-traffic
+     - See Reset.
+
+Reset
+-----
+
+While ``vrst_n`` is low and for two cycles after it rises every register takes its reset value:
+``s_axis_tready``, ``m_axis_*`` and ``err_*`` are low, the banks hold the reset values, no frame
+is open or pending, the line buffer is empty and the strobe history is cleared. The kernel loader
+then runs for 256 cycles, and ``s_axis_tready`` first rises after it ends. From then on the block
+accepts and drops beats until the first beat of a frame or of a packet (``tuser[0]`` high), with
+no error, because the DMA may still be inside the frame or packet it was sending. A reset does
+not reach the DMA or the timing generator.

@@ -1,0 +1,238 @@
+Oneida-SCL specification
+========================
+
+Oneida-SCL scales a cropped region of 4:2:2 video up by independent horizontal and vertical
+ratios from 1x to 8x. It sends one output pixel in each cycle of the 162 MHz ``vclk``, on lines
+of up to 1920 pixels, so a 1080p60 line fits in its 2,400 cycles. Edges are kept sharp by a
+structure tensor that finds the local edge direction and steers a directional interpolator
+along it, and aliasing is held down by choosing, pixel by pixel, one of four kernel bandwidths
+for a separable 4x4 polyphase filter. Ports, registers and the frame and line rules are given in
+the interface document (:doc:`interface`). This document gives the arithmetic, which the
+reference model in ``model/`` follows bit for bit, and the implementation plan.
+
+Processing
+----------
+
+Notation
+~~~~~~~~
+
+Integers are unbounded unless a width is given. ``a >> k`` is an arithmetic shift, which rounds
+towards minus infinity. ``clamp(v, lo, hi)`` limits ``v`` to the range. ``Y[r][c]`` is the luma
+of delivered row ``r`` and column ``c``, and ``Cb[r][q]`` and ``Cr[r][q]`` the chroma of pixel
+pair ``q``. Samples outside the delivered frame take the value of the nearest edge sample: a
+column is clamped to ``[0, SRC_WIDTH - 1]``, a pair to ``[0, SRC_WIDTH / 2 - 1]`` and a row to
+``[0, L]``, where ``L`` is ``SRC_HEIGHT - 1`` or the last complete row of a frame that closed
+early.
+
+Positions
+~~~~~~~~~
+
+Output pixel ``x`` of line ``y`` sits at
+
+* ``PX = ORIGIN_X * 65536 + FRAC_X + x * STEP_X``, with column ``m = PX >> 16`` and phase
+  ``px = (PX >> 10) & 63``
+* ``PY = ORIGIN_Y * 65536 + FRAC_Y + y * STEP_Y``, with row ``n = PY >> 16`` and phase
+  ``py = (PY >> 10) & 63``
+
+In hardware each position is a 24-bit accumulator in 8.16 format. The step is added once for
+each pixel (or line), and the integer part, which is 0 or 1 after each addition, moves the window
+one column (or the line buffer one row) and is then cleared. The chroma of the pair ``2j`` and
+``2j + 1`` is computed at half the position of pixel ``2j``: its pair index is
+``mc = PX >> 17`` and its phase ``pc = (PX >> 11) & 63``, both taken from ``PX`` of pixel ``2j``.
+
+Patch
+~~~~~
+
+The luma patch of a pixel is ``P[i][j] = Y[n - 1 + i][m - 1 + j]`` for ``i, j`` in 0 to 3, with
+rows and columns clamped as above.
+
+Structure tensor
+~~~~~~~~~~~~~~~~
+
+For each of the nine cells ``(i, j)``, ``i, j`` in 0 to 2:
+
+* ``gx = P[i][j+1] - P[i][j] + P[i+1][j+1] - P[i+1][j]``
+* ``gy = P[i+1][j] - P[i][j] + P[i+1][j+1] - P[i][j+1]``
+
+``Sxx``, ``Syy`` and ``Sxy`` are the sums over the nine cells of ``gx * gx``, ``gy * gy`` and
+``gx * gy``. Then ``a = Sxx - Syy``, ``b = 2 * Sxy`` and the trace ``T = Sxx + Syy``.
+
+Coherence
+~~~~~~~~~
+
+``M = max(|a|, |b|) + (min(|a|, |b|) >> 1)`` approximates the eigenvalue difference. The
+coherence ``k`` is the number of integers ``t`` in 1 to 16 with ``16 * M >= t * T``. It is set to
+0 if ``T < ENERGY_MIN`` or if it is below ``COHERENCE_MIN``. ``k`` runs from 0 to 16.
+
+Direction
+~~~~~~~~~
+
+``DIRECTIONS`` (``D``, 4 to 16) directions are candidates. Direction ``d`` is the edge at angle
+``d * 180 / D`` degrees from the rows, turning from +x towards +y (rows count downwards). The
+edge vector in doubled-angle form is ``(ea, eb) = (Syy - Sxx, -2 * Sxy)``.
+
+For ``k`` in 0 to ``D - 1`` the boundary ``k`` has ``(ck, sk) = cs(2k - 1 + 2D, D)``, and the test
+``t[k]`` is 1 when ``eb * ck - ea * sk >= 0``. The direction is the ``k`` for which ``t[k]`` is 1
+and ``t[(k + 1) mod D]`` is 0, or 0 if there is no such ``k``.
+
+``cs(num, den)`` gives the cosine and sine of ``pi * num / den`` scaled by 16384, computed in
+integers so that hardware and model agree exactly:
+
+#. ``u = num mod 2den`` with ``num >= 0``; if ``u > den`` then ``u = u - den`` and ``sign = -1``,
+   otherwise ``sign = 1``.
+#. ``X = (52707379 * u) // den`` (pi in Q24) and ``X2 = (X * X) >> 24``.
+#. Sine series: ``term = X``, ``sum = 0``; for ``i`` in 1 to 12 add ``term`` when ``i`` is odd
+   and subtract it when even, then ``term = ((term * X2) >> 24) // ((2i) * (2i + 1))``.
+#. Cosine series: the same with ``term = 2^24`` at the start and the divisor ``(2i - 1) * (2i)``.
+#. ``c = (sign * cosine + 512) >> 10`` and ``s = (sign * sine + 512) >> 10``.
+
+Every intermediate value is non-negative until the sign is applied and fits in 63 bits.
+
+Alias score and bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``H`` is the sum of ``|P[i][j-1] - 2 * P[i][j] + P[i][j+1]|`` over ``i`` in 0 to 3 and ``j`` in
+1 to 2, plus ``|P[i-1][j] - 2 * P[i][j] + P[i+1][j]|`` over ``i`` in 1 to 2 and ``j`` in 0 to 3.
+The bandwidth ``bw`` is the count of ``H > ALIAS_T1``, ``H > ALIAS_T2`` and ``H > ALIAS_T3``, 0 to
+3. It selects the kernel entry ``bw * 64 + phase`` in both tables.
+
+Directional interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction ``d`` has its own interpolator, which takes four taps from the luma window of 4
+rows by 16 columns. Window row ``i`` is row ``n - 1 + i`` and window column ``c`` is column
+``m - 7 + c``, clamped as above.
+
+The Catmull-Rom weights of phase ``p`` (0 to 63) are, with
+``n0 = -p^3 + 128p^2 - 4096p``, ``n2 = -3p^3 + 256p^2 + 4096p`` and ``n3 = p^3 - 64p^2``:
+``w0 = (n0 + 1024) >> 11``, ``w2 = (n2 + 1024) >> 11``, ``w3 = (n3 + 1024) >> 11`` and
+``w1 = 256 - w0 - w2 - w3``.
+
+For ``d = 0`` (a horizontal edge) the taps are window row ``i0 = 1 + (py >= 32)``, columns 6 to 9,
+with the weights of phase ``px``.
+
+For ``d >= 1`` the slope is ``K = cot(d)``, with ``(c, s) = cs(d, D)``:
+``K = sign(c) * min(2047, (|c| * 256 + s // 2) // s)``. Tap ``i`` (0 to 3) is window row ``i``
+and window column ``clamp(7 + ((px * 256 + ((i - 1) * 64 - py) * K + 8192) >> 14), 0, 15)``,
+with the weights of phase ``py``. The taps lie on the line through the output position along
+the edge, where it crosses each of the four rows.
+
+The interpolator's value is ``V = w0 * t0 + w1 * t1 + w2 * t2 + w3 * t3``, on a scale of 256.
+The tensor's direction selects one ``V``.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+Let ``kv`` be the luma table's kernel at ``(bw, py)`` and ``kh`` its kernel at ``(bw, px)``. For
+each column ``j`` in 0 to 3, ``v[j] = clamp((sum over i of kv[i] * P[i][j] + 32) >> 6, 0, 4095)``,
+which keeps 12 bits (8.4) rounded half up. Then ``Q = sum over j of kh[j] * v[j]``, on a scale of
+16384.
+
+Blend
+~~~~~
+
+``Z = k * 64 * V + (16 - k) * Q``, on a scale of 2^18, and the output luma is
+``clamp((Z + 131072) >> 18, 0, 255)``, which rounds half up and clips to 8 bits.
+
+Chroma
+~~~~~~
+
+For the pair ``2j`` and ``2j + 1`` the chroma patch is ``C[i][q] = Cb[n - 1 + i][mc - 1 + q]`` for
+pixel ``2j`` and the same with ``Cr`` for pixel ``2j + 1``, ``i, q`` in 0 to 3. Let ``bw`` be the
+bandwidth of pixel ``2j``, ``cv`` the chroma table's kernel at ``(bw, py)`` and ``ch`` its kernel
+at ``(bw, pc)``. Then ``u[q] = clamp((sum over i of cv[i] * C[i][q] + 32) >> 6, 0, 4095)``,
+``R = sum over q of ch[q] * u[q]`` and the output chroma is ``clamp((R + 8192) >> 14, 0, 255)``.
+Both pixels of a pair use pixel ``2j``'s bandwidth, phase and pair index.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input and configuration
+     - ``scl_input``, ``scl_config``
+     - unpack beats, decode packets, shadow, pending and output banks, kernel loader
+   * - Line-buffer manager
+     - ``scl_line_buffer``
+     - five slots of luma and chroma in ten 256x64 SRAMs, slot table, vertical accumulator,
+       strobe and frame control
+   * - Window
+     - ``scl_window``
+     - 4 by 16 luma and chroma windows, prefetch, horizontal accumulator
+   * - Structure tensor and alias
+     - ``scl_tensor``
+     - gradients, tensor sums, coherence, direction, alias score, bandwidth
+   * - Tap steering
+     - ``scl_steering``
+     - ``DIRECTIONS`` directional interpolators and the direction select
+   * - Polyphase filter
+     - ``scl_polyphase``
+     - separable 4x4 luma and chroma filters and the two kernel SRAMs
+   * - Blend and output
+     - ``scl_blend``
+     - coherence mix, rounding, clipping, black lines, output registers
+
+The SRAMs, the clock gates and the reset synchronizer are reached only through the wrappers
+``scl_sram_256x64``, ``scl_sram_256x48``, ``scl_clock_gate`` and ``scl_reset_sync``. A wrapper
+SRAM registers its read data at the macro pins, so read data is valid two clock edges after the
+edge that registers the address.
+
+Window interface
+~~~~~~~~~~~~~~~~
+
+``scl_window`` hands one pixel in each cycle to the datapath (``scl_tensor``, ``scl_steering``,
+``scl_polyphase`` and ``scl_blend``). All of these signals are registered in ``scl_window``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pixel_valid``
+     - 1
+     - a pixel is present
+   * - ``pixel_first``
+     - 1
+     - first pixel of a line
+   * - ``pixel_last``
+     - 1
+     - last pixel of a line
+   * - ``pixel_frame``
+     - 1
+     - first pixel of an output frame
+   * - ``pixel_black``
+     - 1
+     - the line is black
+   * - ``pixel_even``
+     - 1
+     - the pixel index is even
+   * - ``pixel_phase_x``
+     - 6
+     - ``px``
+   * - ``pixel_phase_c``
+     - 6
+     - ``pc`` of the pair, valid on even pixels
+   * - ``window_luma``
+     - 512
+     - window row ``i`` (0 is row ``n - 1``) and column ``c`` (7 is column ``m``) at bits
+       ``(i * 16 + c) * 8 + 7`` down to ``(i * 16 + c) * 8``
+   * - ``window_chroma``
+     - 512
+     - the same layout; byte ``c`` is pair ``m_c - 3 + c / 2``, Cb when ``c`` is even and Cr
+       when odd, so pair ``mc`` is bytes 6 and 7
+
+Per line, ``scl_line_buffer`` gives ``line_phase_y`` (``py``) and a one-cycle ``line_prepare``
+at least six cycles before the line's first ``pixel_valid``, and never while pixels of a line are
+in the datapath. The thresholds come from the output bank and change only between frames.
+``scl_polyphase`` reads the vertical kernels of all four bandwidths from both tables after
+``line_prepare``. Kernel writes from ``scl_config`` (``kernel_write``, ``kernel_table``,
+``kernel_entry``, ``kernel_taps``) arrive only while no line is in progress. ``scl_blend`` drives
+``m_axis_*`` and ``err_underrun`` from registers.
