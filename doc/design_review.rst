@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later, by reviewers
+who had no part in it and worked concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the specification (or the reason for none) and the test or
+run that covers it. The status column says whether that test or run has been run on the current
+design and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - The DMA sends the whole picture and the block drops rows the crop never reads. At 2x with a
+       960x540 crop at row 270 the dropped rows cost 215 line times, and output frames come at
+       about 52 per second.
+     - serious
+     - The DMA sends only the rows from one above the crop to two below its last output line. The
+       crop origin counts from the first delivered row and column. The integration notes state the
+       DMA's part.
+     - bench run ``interval`` (frame interval in strobes at 2x and 8x)
+     - open
+   * - DR-2
+     - With the crop deep in the frame, a frame that starts after its first three rows sends
+       hundreds of black lines, or a black line 0.
+     - serious
+     - Each line, line 0 included, is sent when its four rows are complete. Superseded in part by
+       R2-1, which fixes where an output frame starts.
+     - bench run ``deepcrop``
+     - open
+   * - DR-3
+     - A row completing 0 to 10 cycles before a strobe made the strobe be ignored, so every later
+       line slipped.
+     - serious
+     - Every strobe outside a line being sent is decided at once, and the window is loaded after
+       the strobe at the fixed latency. A row counts as complete if its last beat was accepted at
+       least two cycles before the strobe.
+     - bench run ``strobes`` (row completion swept over the strobe)
+     - open
+   * - DR-4
+     - Chroma that followed the luma accumulator column by column took Cb and Cr from the wrong
+       columns at 2x.
+     - serious
+     - Chroma is computed once for each pair at half the position of the even pixel, Cb for the
+       even and Cr for the odd pixel, with the even pixel's phase and bandwidth.
+     - bench run ``crops`` (2x and 1.5x by 3x from even and odd columns)
+     - open
+   * - DR-5
+     - A frame ended by a frame start after two rows was never sent, its pending bank never
+       taken, and the input stalled for good.
+     - serious
+     - Every end of a frame closes it. Missing rows take the last complete row. A frame with no
+       stored row is discarded.
+     - bench run ``errors`` (frames ended after 0, 1 and 2 rows and inside row 2, with a TREADY
+       watchdog)
+     - open
+   * - DR-6
+     - Full kernel tables written inside a frame reached the tables while the filter read them.
+     - serious
+     - Kernel writes wait until every output frame whose input began before the packet has
+       ended.
+     - bench runs ``config`` and ``kernels``, and the RTL assertion that no kernel SRAM is written
+       while a line is in the filter
+     - open
+   * - DR-7
+     - The rotated line macros' Metal4 supply pins run parallel to the Metal5 straps, so four
+       macros were never joined to the grid.
+     - serious
+     - Macros whose pins run west to east get a macro grid that crosses them.
+     - floorplan check and ``check_power_grid`` after the power grid, sign-off's macros and grid
+       checks
+     - open
+   * - DR-8
+     - At 105,000 cells the ring of macros did not fit the core that 56% utilization gives.
+     - serious
+     - The ring is used only at 1.75 mm2 of cells or more. Below that, slot pairs 3 and 4 go inside
+       beside the window. Utilization is not loosened.
+     - floorplan check (macros inside the core, no overlap, channels clear) and
+       ``check_placement``
+     - open
+   * - DR-9
+     - The kernel SRAM read margin was overstated (0.10 ns before skew, not 0.35).
+     - minor
+     - Each macro type is budgeted with its own view, and the planned skew of 0.4 to 0.6 ns is
+       sized from the kernel path.
+     - slow-corner timing from each macro's clock pin to its capture registers after the clock
+       tree
+     - open
+   * - DR-10
+     - The SRAMs have no fast view at -40 C, so a flow that loads views by corner name leaves them
+       untimed at the fast corner.
+     - minor
+     - The flow maps the fast corner to the macros' -55 C views.
+     - fast-corner hold report to a macro's ``A_DIN``
+     - open
+   * - DR-11
+     - Choosing ``DIRECTIONS`` by cell count was taken as logic added to reach a size.
+     - not accepted
+     - ``DIRECTIONS`` is the sizing parameter of the requirements, with its range of 4 to 16.
+     - the cell count at each value tried, in the runs table
+     - open
+   * - R2-1
+     - One late frame start shifted every later frame by a strobe against the timing generator,
+       with no error.
+     - serious
+     - Strobes come only for active lines. A strobe starts an output frame when its gap exceeds
+       1.5 times the gap before it. A frame that is not ready there sends black lines with
+       ``err_underrun``.
+     - bench run ``review`` (late frame start)
+     - open
+   * - R2-2
+     - A kernel write behind a short frame that had not yet started deadlocked the block, because
+       the output side took no pending bank while kernel writes were held.
+     - serious
+     - The rule that held back the pending bank is removed. Stream order keeps later frames behind
+       the packet.
+     - bench run ``review`` (abandoned frame followed by kernel writes)
+     - open
+   * - R2-3
+     - With no programmed source height a frame at the bottom of the picture closed only at the
+       next frame start, so its last lines went black.
+     - serious
+     - ``SRC_HEIGHT`` closes the frame at the ``tlast`` of its last row.
+     - bench run ``review`` (crop at the bottom at 8x)
+     - open
+   * - R2-4
+     - A reset during a kernel packet let the packet's tail be written from index 0.
+     - serious
+     - The first beat of a packet has both TUSER bits set. After reset the block drops beats until
+       the first beat of a frame or a packet.
+     - bench run ``reset`` (reset inside a kernel packet)
+     - open
