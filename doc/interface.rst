@@ -344,10 +344,14 @@ A row with fewer than ``SRC_WIDTH / 2`` beats (a short row) is padded to full wi
 its last pixel pair, with ``s_axis_tready`` low while the padding is written, and pulses
 ``err_input``. Beats of a long row beyond ``SRC_WIDTH / 2`` are dropped and the row pulses
 ``err_input`` at its ``tlast``. A first beat of a frame inside a row discards that partial row,
-closes the frame and pulses ``err_input``. Pixel beats that arrive while no frame is open are
+closes the frame and pulses ``err_input``. The first beat of a packet inside a row also
+discards the partial row and closes the frame, but pulses no error, because a packet may
+legitimately cut a frame short. Pixel beats that arrive while no frame is open are
 accepted and dropped, and pulse ``err_input`` once for each ``tlast`` among them. Each cause of
 ``err_input`` gives exactly one pulse, within eight cycles of the beat that causes it (for a
-held beat, of the cycle in which it reaches the block).
+held beat, of the cycle in which it reaches the block). A frame start inside row 0 of a frame
+with no stored row therefore gives two pulses, one for the partial row and one for the empty
+frame.
 
 A row counts as complete for a strobe if its last beat (or, for a short row, its last padding
 cycle) was accepted at least two cycles before the cycle in which the strobe is seen. A row whose
