@@ -66,7 +66,7 @@ design and passed.
      - serious
      - Kernel writes wait until every output frame whose input began before the packet has
        ended.
-     - bench runs ``config`` and ``kernels``, and the RTL assertion that no kernel SRAM is written
+     - bench run ``kernels``, and the RTL assertion that no kernel SRAM is written
        while a line is in the filter
      - open
    * - DR-7

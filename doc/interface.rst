@@ -416,7 +416,8 @@ Ordering
      - The packet closes the frame; its register writes reach the shadow bank at once and take
        effect at the next frame's first beat.
    * - Strobe during a line
-     - Ignored, with ``err_strobe``; it still counts for the gap measurement.
+     - Ignored, with ``err_strobe``. It counts for the gap measurement, but it neither starts an
+       output frame nor sends a line, even when its gap would start a frame.
    * - Strobe while a line's rows are incomplete
      - The line is sent black at the same latency, with ``err_underrun``.
    * - Frame start inside a row
