@@ -1,0 +1,93 @@
+DESIGN     := oneida_scl
+DIRECTIONS ?= 12
+BUILD      ?= build/$(DESIGN)
+THREADS    := 8
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+
+REPORTS    := $(BUILD)/reports
+LOGS       := $(BUILD)/logs
+
+include flow/config.mk
+include tools/tools.mk
+
+export DESIGN DIRECTIONS BUILD THREADS RTL_FILES REPORTS
+export TECH_LEF SC_LEF LIB_SLOW LIB_FAST MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_RULES
+export SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR CLOCK_GATE_CELL SCAN_CELLS SYNTH_DONT_USE LAYOUT_DONT_USE
+export UTILIZATION ASPECT CORE_MARGIN CHANNEL PAIR_GAP PIN_HALO RING_CORE_WIDTH BAND_HEIGHT
+export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
+export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+export PLACE_DENSITY CAPTURE_DEPTH PICTURE_RESOLUTION
+
+.PHONY: all synth floorplan scan pdn global stitch place picture check early ci-flow run clean
+all: place check picture
+
+$(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# run-time copies of the SRAM views
+$(MACRO_VIEWS)/%.lib: $(PLATFORM)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+# floorplan, scan flip-flops, power grid
+floorplan: $(BUILD)/2_1_floorplan.odb
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) flow/floorplan.tcl flow/load.tcl flow/config.mk | $(LOGS) $(REPORTS)
+	$(call layout,2_1_floorplan,flow/floorplan.tcl)
+
+scan: $(BUILD)/2_2_scan.odb
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl
+	$(call layout,2_2_scan,flow/scan_swap.tcl)
+
+pdn: $(BUILD)/2_3_pdn.odb
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb flow/pdn.tcl
+	$(call layout,2_3_pdn,flow/pdn.tcl)
+
+# placement, scan chains, repair
+global: $(BUILD)/3_1_global.odb
+$(BUILD)/3_1_global.odb: $(BUILD)/2_3_pdn.odb flow/global_place.tcl $(SDC_FUNC)
+	$(call layout,3_1_global,flow/global_place.tcl)
+
+stitch: $(BUILD)/3_2_stitch.odb
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl
+	$(call layout,3_2_stitch,flow/scan_stitch.tcl)
+
+place: $(BUILD)/3_3_place.odb
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/detail_place.tcl $(SDC_FUNC)
+	$(call layout,3_3_place,flow/detail_place.tcl)
+
+# layout picture from the placed DEF
+picture: $(REPORTS)/place.png
+$(REPORTS)/place.png: $(BUILD)/3_3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -5 $(LOGS)/picture.log; exit 1)
+
+# floorplan and scan targets on the placed DEF
+CHECK_DEF ?= $(BUILD)/3_place.def
+check: $(BUILD)/3_3_place.odb
+	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v '^\[INFO'
+	grep -q '^floorplan check: pass' $(LOGS)/check_floorplan.log
+
+# constraints and taps on the placed DEF
+early: $(BUILD)/3_3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def -j $(THREADS) --out $(BUILD)/signoff_early > $(LOGS)/early.log 2>&1; \
+	  status=$$?; tail -25 $(LOGS)/early.log; exit $$status
+
+# synthesis through placement, then the checks
+ci-flow: place
+	@! grep -HE 'SDC-002.*\.sdc:[0-9]+' $(LOGS)/synth.log
+	@! grep -HE 'WARNING STA-[0-9]+.*(not found|does nothing)' $(LOGS)/[23]_*.log
+	@test ! -s $(REPORTS)/place_unconstrained.txt || (cat $(REPORTS)/place_unconstrained.txt; exit 1)
+	$(MAKE) check
+	$(MAKE) early
+
+# a script of one's own in a layout session with the flow's settings (make run SCRIPT=file.tcl)
+run: | $(LOGS) $(REPORTS)
+	$(call layout,run,$(SCRIPT))
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,351 @@
+Oneida-SCL floorplan and constraints
+====================================
+
+Oneida-SCL is laid out as one flat block with twelve SRAM macros around and across its logic.
+Video enters on the west edge and leaves on the east edge, and the logic between them is split
+into a luma half in the north and a chroma half in the south, each facing its own line slots. This
+document gives the outline, the macro and pin placement, the power grid, the scan chains and the
+timing constraints, with the figures they are derived from. The README in the tools folder names
+the tool that runs each step.
+
+Outline
+-------
+
+The die is sized from the synthesized netlist. The core holds the cell area and the macro area at
+56% utilization, with a width of 1.5 times its height, and is rounded to whole sites (0.48 um)
+and rows (3.78 um). The die adds a margin of 20.16 um on the west and east and 22.68 um on the
+south and north, which holds the supply ring.
+
+``core area = (cell area + macro area) / 0.56``
+
+The twelve macros cover 1,073,505 um2. The utilization is held at 56% in every case, and the
+macros are arranged to fit the core that results.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+   * - ``u_line_buffer``: ``u_luma_slot0`` to ``u_luma_slot4``, ``u_chroma_slot0`` to
+       ``u_chroma_slot4``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+   * - ``u_polyphase``: ``u_kernel_luma``, ``u_kernel_chroma``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+
+The macros are found by their master and by the unit and instance name that holds them, so a
+wrapper's own instance name (``u_macro``) and the separator of the flattened hierarchy do not
+matter. Every data pin of these macros lies on Metal2 along one long edge, so orientation R0 puts
+the pins on the south edge, MX on the north edge, R90 on the east edge and R270 on the west edge.
+Every macro is placed with that edge facing the logic it serves.
+
+Luma slots 0 to 2 stand along the north edge of the core (R0) and chroma slots 0 to 2 along the
+south edge (MX), flush with the core edge and 40 um apart. The rest depends on the core width.
+
+* With a core at least 2,751 um wide (about 1.75 mm2 of cells) the macros form a ring. Slot pair 3
+  stands in the west column (R90, pins east) and slot pair 4 in the east column (R270, pins west),
+  flush with the core corners, and the rows of three sit between the columns. The input unit and
+  the west pins lie in the gap of the west column, the output and the east pins in the gap of the
+  east column.
+* Below that width, slot pairs 3 and 4 stand inside the core as back-to-back pairs in a band across
+  the middle, luma above facing north (MX) and chroma below facing south (R0). Pair 3 lies west of
+  the window and pair 4 east of it, and the kernel pair lies east of pair 4. The band is centred
+  at 38% of the core height, which leaves the larger luma path (window, tensor and steering
+  network) the larger north half. The free width of the band is shared equally among the passes
+  west of pair 3, between pairs 3 and 4 and east of the kernel pair, and a 40 um channel separates
+  pair 4 from the kernel pair.
+
+In both cases the kernel tables form a back-to-back pair in the east half, luma kernels facing the
+luma polyphase filter to the north and chroma kernels facing the chroma filter to the south. A
+back-to-back pair is 3.78 um (one row) apart.
+
+Each SRAM registers its read data in flip-flops at its pins with no logic between, because the
+read takes 5.22 ns (line slots) and 5.32 ns (kernel tables) of the 6.17 ns period at the slow
+corner. These 736 capture registers are placed in a strip 11.34 um (three rows) deep along their
+macro's pin edge, beyond the halo. The strip is an inclusive region, so other cells may share it.
+
+Every channel between two macros, and between a macro and the core edge where the gap is no wider
+than a channel, is 40 um wide or more and carries a soft placement blockage, which keeps the
+placer's logic out of it and leaves it to routing. Legalization may still put a few cells there. Macro positions are rounded down to whole sites, so
+macros are spaced by a channel and one site. Rows are cut 4 um around each macro, which leaves no
+row in a back-to-back gap. The kit has no well-tap cell, so the rows need no taps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``vclk``, ``vrst_n``, ``s_axis_*``
+     - west
+     - Metal3
+     - up to 300 um around the middle of the band, or of the gap in the west column
+   * - ``m_axis_*``, ``vtg_line_start``, ``err_*``
+     - east
+     - Metal3
+     - as on the west edge
+   * - ``scan_in[i]``, ``scan_out[i]``, ``scan_en``, ``scan_mode``
+     - south
+     - Metal2
+     - in the gaps of the south row, in chain order from west to east, ``scan_en`` and
+       ``scan_mode`` in the middle
+
+Signals route on Metal2 to Metal5, and Metal1 carries the cell pins and rails. Nothing of the
+block's signals or supply lies above TopMetal1, since TopMetal2 is left to the SoC.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width and pitch (um)
+   * - cell rails
+     - Metal1
+     - 0.44, on every row
+   * - core straps, the block's supply pins
+     - TopMetal1, vertical
+     - 2.2 at 75.6, joined to the rails by stacked vias
+   * - ring
+     - Metal5 and TopMetal1
+     - 5.0, 4.5 outside the core
+   * - straps over macros facing north or south
+     - Metal5, horizontal
+     - 2.0 at 20, crossing the Metal4 supply pins and the core straps
+   * - stripes over turned macros
+     - TopMetal1, vertical
+     - 2.2 at 20, crossing the Metal4 supply pins with stacked vias
+   * - ties of turned macros
+     - Metal5, horizontal
+     - 2.0, every 22 rows, each on a rail of its own net
+
+The macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run on Metal4 across the macro. In
+a macro facing north or south they run north to south and Metal5 straps cross them. In a turned
+macro they run west to east, parallel to Metal5, so TopMetal1 stripes cross them instead. Those
+stripes take the place of the core straps over the macro, and the power grid generator keeps a
+macro's grid within its outline, so Metal5 ties carry each stripe to the first core strap of its
+net on the pin side. A tie lies on a rail of its own net, which keeps it clear of the other net's
+via stacks. The power stage checks each supply net with ``check_power_grid`` and counts the vias
+on each macro's supply pins, and it stops if a pin has none.
+
+The SoC feeds the block through its own TopMetal2 straps, which cross the block's TopMetal1 straps.
+For the drop analysis of sign-off these are taken as 2.2 um straps every 151.2 um for each net, and
+the power stage writes the crossings as feed points for the current outline.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin (sg13g2_dfrbpq_1 by sg13g2_sdfrbpq_1 and so on) after
+the floorplan, with its scan enable on ``scan_en``. After the first global placement the flip-flops
+are sorted into 16 stripes of equal count from west to east, and each chain runs up the west half of
+its stripe and down the east half, so that it starts and ends near its own pins on the south edge.
+The chains differ in length by at most one flip-flop. No chain ends on the first stage of the reset
+synchronizer. The SRAMs are not on the chains. ``scan_en`` reaches about 11,900 pins and gets its
+buffer tree from the design repair after placement, which sees the pin free of case analysis.
+
+Constraints
+-----------
+
+The constraints stand in two files, one for each mode. The functional mode (``func``) clocks
+``vclk`` at 6.1728 ns, and the scan shift mode (``shift``) at 20 ns with ``scan_en`` and
+``scan_mode`` held high. Both have 185 ps of setup and 50 ps of hold uncertainty and 5% derates,
+early and late, on cells and nets. Every port budget counts from the mean clock arrival at the
+registers (sign-off's ``at_mean_arrival``), which is the clock edge itself before the clock tree.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func (ns)
+     - shift (ns)
+     - Source
+   * - ``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` in
+     - 2.8
+     - 2.8
+     - specification
+   * - ``s_axis_tready`` out
+     - 2.8
+     - 2.8
+     - specification
+   * - ``m_axis_*`` out
+     - 3.1
+     - 3.1
+     - specification
+   * - ``vtg_line_start`` in
+     - 2.5
+     - 2.5
+     - specification
+   * - ``err_*`` out
+     - 3.1
+     - 3.1
+     - derived below
+   * - ``scan_in``, ``scan_en``, ``scan_mode`` in, ``scan_out`` out
+     - 2.5
+     - 8.0 (``scan_in``, ``scan_out``)
+     - derived below
+   * - ``vrst_n`` in
+     - at most 3.0 to the synchronizer
+     - held high
+     - derived below
+
+Every minimum delay is 0, so every port keeps its hold check. The error pulses are registered and
+leave on the east edge beside the video output, and they run along the same video spine to an
+interrupt controller or event counters in the ``vclk`` domain. They are given the budget of video
+out, 3.1 ns, which leaves 2.89 ns inside the block after the uncertainty.
+
+The scan pins lead to the SoC's test controller. In shift the controller and its wires take 8 ns
+on each side, 40% of the period. That leaves 11.8 ns inside the block for a path from a pin to the
+first or from the last flip-flop of a chain, which the stitching keeps near its pins. In the
+functional mode ``scan_in`` reaches no register, because the scan multiplexers are held on their
+data inputs, and ``scan_en`` and ``scan_mode`` are constant. ``scan_out`` is driven by a functional
+register and keeps the same 40% share of the period, 2.5 ns, so that no endpoint is unconstrained.
+
+``vrst_n`` is asserted asynchronously and released through the two-stage synchronizer, so it has
+no input delay. A maximum delay of 3.0 ns, about half a period, bounds the wire from the pin to the
+synchronizer's reset pins and keeps the synchronizer next to the west pins. The synchronizer takes
+the release in any phase of ``vclk``, so the pin has no hold check.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver or load
+   * - ``vclk``
+     - sg13g2_buf_8
+   * - every other input
+     - sg13g2_buf_4
+   * - ``s_axis_tready``
+     - 20 fF
+   * - ``m_axis_*``, ``err_*``, ``scan_out``
+     - 50 fF
+
+The inputs come from registers of the neighbouring blocks through a medium buffer, and the clock
+from the last stage of the SoC's clock tree. The loads are wire and one input pin, with Metal3 at
+0.183 fF/um. The read DMA is adjacent, so ``s_axis_tready`` sees at most 100 um of wire (18 fF)
+and a pin (2 fF). The encoder lies across the video spine, so video out and the error pulses see up
+to 250 um of wire (46 fF) and a pin (4 fF). The scan outputs are given the same load, since the test
+controller's wires are buffered at that distance. The same drivers and loads stand in the sign-off
+configuration.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``scan_mode`` held low
+     - low in functional operation (:doc:`interface`, Ports); it cuts the synchronizer's bypass
+   * - func
+     - ``scan_en`` held low at sign-off
+     - low in functional operation; the flow leaves it free, so that the shift paths get hold
+       repair and ``scan_en`` gets its buffer tree
+   * - func
+     - ``set_max_delay -ignore_clock_latency 3.0`` and ``set_false_path -hold`` from ``vrst_n``
+     - asynchronous reset with a synchronized release
+   * - shift
+     - ``scan_en``, ``scan_mode`` held high
+     - the test controller holds both for the whole shift
+   * - shift
+     - ``vrst_n`` held high
+     - the test controller keeps the reset released, which the bypass would otherwise pass to
+       every flip-flop
+
+There is no other exception and no false path between registers.
+
+Corners and views
+~~~~~~~~~~~~~~~~~
+
+The flow times setup at slow_1p08V_125C and hold at slow_1p08V_125C and fast_1p32V_m40C. The kit
+has no fast_1p32V_m40C view of its SRAMs, so the fast corner takes their fast_1p32V_m55C views,
+in the flow and in the sign-off configuration alike.
+
+The SRAM views give every ``A_DOUT`` pin a maximum capacitance of 6.4e-14 pF, which is 64 fF
+written in farads. No load meets that limit, and repair would put a buffer on every read path to
+try, which costs 0.15 ns of the read. The flow therefore reads copies of the views, made in the
+build folder, with a limit of 0.064 pF, and the sign-off configuration lists these pins with that
+reason.
+
+Floorplan check
+---------------
+
+``flow/check_floorplan.tcl`` (``make check``) reads the placed DEF and holds it and the flow's
+settings to the targets above. It fails on any of these:
+
+* a utilization setting other than 56%, an aspect other than 1.5, a core that does not hold the
+  synthesized area at 56%, or an unplaced instance;
+* a macro outside the core or off the manufacturing grid, two macros closer than a channel unless
+  they form a back-to-back pair, or a row inside a macro's halo;
+* a macro whose pin edge faces the core edge or another macro within two channels;
+* a channel between macros without its soft blockage;
+* a signal pin off its edge or on a layer outside Metal1 to Metal5, a supply strap above TopMetal1,
+  or a signal layer setting that ends anywhere but Metal5;
+* a chain that does not run from ``scan_in[i]`` to ``scan_out[i]``, chains that differ by more
+  than one flip-flop, a scan flip-flop outside the chains, or a chain that ends on the
+  synchronizer's first stage.
+
+It also prints the utilization after placement and the number of cells legalized into channels.
+
+Results
+-------
+
+The figures below come from the flow at ``DIRECTIONS`` = 12, with ideal clocks after detailed
+placement. Setup is timed at slow_1p08V_125C with 5% derates and 185 ps of uncertainty, and hold at
+both corners with 50 ps. The clock tree, routing and extraction have not been run, so these are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells (without macros)
+     - 93,074, of them 11,836 registers
+   * - synthesized cell area
+     - 1,354,816 um2
+   * - core
+     - 2,550.24 x 1,701.00 um (inner pairs, below the ring's 2,751 um)
+   * - die
+     - 2,590.56 x 1,746.36 um
+   * - utilization after placement
+     - 61.6%
+   * - scan chains
+     - 16 of 739 to 740 flip-flops
+   * - setup WNS and TNS, slow corner
+     - 0.000 ns and 0.000 ns (worst path +0.05 ns)
+   * - hold, worst
+     - -0.552 ns, into ``A_DIN`` of a line slot at slow_1p08V_125C
+
+The ring arrangement does not arise at this size. It was laid out once, from a development netlist
+with the utilization lowered to 40%, only to exercise the scripts: the turned macros' grid reached every
+supply pin with 152 to 408 vias on each, both in the layout tool and in OpenROAD, and placement ran
+through.
+
+The paths with least setup slack run from the kernel tables' ``A_CLK`` through ``A_DOUT`` (5.58 ns
+with the derate and 27 fF of wire) to their capture registers. They are the read budget of the plan, and the planned
+skew of the macro clocks, 0.4 to 0.6 ns early, is to widen them after the clock tree. Before the
+capture strips these registers were pulled towards their loads and the read paths missed by up to
+0.17 ns (TNS -2.43 ns), and with the kit's capacitance limit on ``A_DOUT`` they still missed by
+0.05 ns. The hold misses are into the SRAMs, whose ``A_DIN`` hold time is 0.86 ns at the slow
+corner and 0.34 ns at the fast one. The same early macro clocks reduce them, and hold repair after
+the clock tree is to close the rest.

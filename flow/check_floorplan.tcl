@@ -1,0 +1,294 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+set failures 0
+proc judge {ok message} {
+  if {$ok} {
+    puts "ok    $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+# targets of the floorplan and scan plan
+set target_utilization 0.56
+set target_aspect 1.5
+set target_channel 40.0
+set target_chains 16
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# flow settings
+judge [expr {$::env(UTILIZATION) == $target_utilization}] "utilization setting $::env(UTILIZATION)"
+judge [expr {$::env(ASPECT) == $target_aspect}] "aspect setting $::env(ASPECT)"
+judge [expr {$::env(CHANNEL) >= $target_channel}] "channel setting $::env(CHANNEL) um"
+judge [expr {$::env(SCAN_CHAINS) == $target_chains}] "scan chain setting $::env(SCAN_CHAINS)"
+lassign [split $::env(SIGNAL_LAYERS) -] low_layer high_layer
+judge [expr {$low_layer in $signal_layers && $high_layer eq "Metal5"}] "signal layers $::env(SIGNAL_LAYERS)"
+
+# outline from the synthesized area
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_area [expr {$core_width * $core_height}]
+set summary [open $::env(REPORTS)/floorplan.txt]
+regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} [gets $summary] -> synth_cells synth_macros
+close $summary
+set planned [expr {($synth_cells + $synth_macros) / $core_area}]
+judge [expr {abs($planned - $target_utilization) < 0.005}] [format "utilization at synthesis %.3f" $planned]
+judge [expr {abs($core_width / $core_height - $target_aspect) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f" \
+  $core_width $core_height [expr {$core_width / $core_height}]]
+
+# placed utilization, cells and macros over the core
+set placed_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced]} { incr unplaced }
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
+puts [format "note  utilization after placement %.3f" [expr {$placed_area / $core_area}]]
+
+# macros, inside the core, on the grid, apart by a channel or back to back
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+judge [expr {[llength $macros] == 12}] "[llength $macros] macros"
+set channel $::env(CHANNEL)
+foreach first $macros {
+  lassign $first name orient left bottom right top
+  judge [expr {$left >= $core_left && $bottom >= $core_bottom && $right <= $core_right && $top <= $core_top}] \
+    "$name inside the core"
+  set on_grid [expr {abs($left * 200 - round($left * 200)) < 1e-6 && abs($bottom * 200 - round($bottom * 200)) < 1e-6}]
+  judge $on_grid "$name on the manufacturing grid"
+  foreach second $macros {
+    lassign $second other other_orient other_left other_bottom other_right other_top
+    if {[string compare $name $other] >= 0} continue
+    set gap_x [expr {max($other_left - $right, $left - $other_right)}]
+    set gap_y [expr {max($other_bottom - $top, $bottom - $other_top)}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    set back_to_back [expr {$gap_y >= 0 && $gap_y < 1.5 * $::env(PAIR_GAP) && $left == $other_left && $right == $other_right}]
+    if {$gap < $channel - 1e-3 && !$back_to_back} {
+      judge 0 [format "%s and %s %.2f um apart" $name $other $gap]
+    }
+  }
+}
+
+# each macro's pin edge faces open core: no core edge or other macro within two channels in front of it
+array set facing {R0 south MX north R90 east R270 west}
+foreach first $macros {
+  lassign $first name orient left bottom right top
+  if {![info exists facing($orient)]} {
+    judge 0 "$name in orientation $orient"
+    continue
+  }
+  set depth [expr {2 * $channel}]
+  switch $facing($orient) {
+    south { set front [list $left [expr {$bottom - $depth}] $right $bottom] }
+    north { set front [list $left $top $right [expr {$top + $depth}]] }
+    east  { set front [list $right $bottom [expr {$right + $depth}] $top] }
+    west  { set front [list [expr {$left - $depth}] $bottom $left $top] }
+  }
+  lassign $front front_left front_bottom front_right front_top
+  set open [expr {$front_left >= $core_left && $front_bottom >= $core_bottom && $front_right <= $core_right && $front_top <= $core_top}]
+  foreach second $macros {
+    lassign $second other other_orient other_left other_bottom other_right other_top
+    if {$other eq $name} continue
+    if {$other_left < $front_right && $other_right > $front_left && $other_bottom < $front_top && $other_top > $front_bottom} {
+      set open 0
+    }
+  }
+  judge $open "$name $orient, pins facing $facing($orient) into open core"
+}
+
+# channels under soft blockages, no row within the halo of a macro
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend soft [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc covered {left bottom right top} {
+  foreach box $::soft {
+    lassign $box box_left box_bottom box_right box_top
+    if {$box_left <= $left + 1e-3 && $box_bottom <= $bottom + 1e-3 && $box_right >= $right - 1e-3 && $box_top >= $top - 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+set channels 0
+foreach first $macros {
+  lassign $first name orient left bottom right top
+  foreach second $macros {
+    lassign $second other other_orient other_left other_bottom other_right other_top
+    set low [expr {max($bottom, $other_bottom)}]
+    set high [expr {min($top, $other_top)}]
+    if {$other_left > $right && $other_left - $right <= $channel + 1.0 && $high > $low} {
+      incr channels
+      judge [covered $right $low $other_left $high] "channel $name to $other kept out"
+    }
+  }
+}
+judge [expr {$channels > 0}] "$channels channels between macros"
+set halo $::env(PIN_HALO)
+set crowded 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    lassign $macro name orient left bottom right top
+    if {[um [$box xMin]] < $right + $halo - 1e-3 && [um [$box xMax]] > $left - $halo + 1e-3 \
+        && [um [$box yMin]] < $top + $halo - 1e-3 && [um [$box yMax]] > $bottom - $halo + 1e-3} {
+      incr crowded
+    }
+  }
+}
+judge [expr {$crowded == 0}] "$crowded rows inside a macro halo of $halo um"
+
+# cells in the channels
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  foreach region $soft {
+    lassign $region left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      incr intruders
+      break
+    }
+  }
+}
+puts "note  $intruders cells legalized into channels"
+
+# pin sides
+proc side_of {bterm} {
+  set box [$bterm getBBox]
+  set die [$::block getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set wanted ""
+  foreach {pattern side} {vclk west vrst_n west s_axis_* west m_axis_* east vtg_* east err_* east scan_* south} {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  incr counted
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [side_of $bterm] ne $wanted} {
+    lappend wrong $name
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $signal_layers} { lappend wrong "$name on [[$box getTechLayer] getName]" }
+    }
+  }
+}
+judge [expr {$counted == 96 && ![llength $wrong]}] "$counted signal pins on their sides [lrange $wrong 0 5]"
+
+# supply straps stay off TopMetal2, signal wiring stays on Metal1 to Metal5
+set high {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_layers} { lappend high "[$net getName] $layer" }
+      }
+    }
+  }
+}
+judge [expr {![llength $high]}] "supply straps on Metal1 to TopMetal1 [lsort -unique $high]"
+
+# scan chains, traced from each scan_in through buffers to its scan_out
+set scan_cells $::env(SCAN_CELLS)
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells} { incr scan_flops }
+}
+# repair may have put buffers or inverter pairs on the scan wires
+proc next_flop {net} {
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} { return $inst }
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        set flip [string match sg13g2_inv* $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$inverted ^ $flip}]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && !$inverted} { return $bterm }
+    }
+  }
+  return ""
+}
+set lengths {}
+set stitched 0
+set chain_ends {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    judge 0 "scan_in\[$chain\] present"
+    continue
+  }
+  set length 0
+  set last ""
+  set step [next_flop [$port getNet]]
+  while {$step ne "" && [string match *dbInst* $step] && $length <= $scan_flops} {
+    incr length
+    set last $step
+    set step [next_flop [[$step findITerm Q] getNet]]
+  }
+  set ends_right [expr {$step ne "" && [string match *dbBTerm* $step] && [$step getName] eq "scan_out\[$chain\]"}]
+  judge $ends_right "chain $chain ends at scan_out\[$chain\]"
+  if {$last ne "" && [string match $::env(SCAN_NOT_LAST) [$last getName]]} {
+    judge 0 "chain $chain ends on [$last getName]"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+judge [expr {[llength $lengths] == $target_chains && $longest - $shortest <= 1}] \
+  "[llength $lengths] chains of $shortest to $longest flip-flops"
+judge [expr {$stitched == $scan_flops && $scan_flops > 0}] "$stitched of $scan_flops scan flip-flops on the chains"
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: pass"}]

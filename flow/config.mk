@@ -1,0 +1,64 @@
+# kit views, as the platform ships them and sign-off reads them
+PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM)/lef/sg13g2_tech.lef
+SC_LEF       := $(PLATFORM)/lef/sg13g2_stdcell.lef
+LIB_SLOW     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_FAST     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACROS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, 64 fF written in farads, which
+# no load meets and which repair would buffer on every read path. The flow reads run-time copies
+# in the build folder with 0.064 pF.
+MACRO_VIEWS  := $(BUILD)/views
+MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m)_slow_1p08V_125C.lib)
+
+# the kit has no fast_1p32V_m40C view of its SRAMs, so the fast corner takes the m55C one
+MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m)_fast_1p32V_m55C.lib)
+
+RC_RULES     := $(PLATFORM)/setRC.tcl
+
+# constraints
+SDC_FUNC     := flow/constraints/func.sdc
+SDC_SHIFT    := flow/constraints/shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# synthesis
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+SCAN_CELLS   := sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+SYNTH_DONT_USE := $(SCAN_CELLS) sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
+# layout repairs never pick latches, three-state or clock-gate cells
+LAYOUT_DONT_USE := sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# floorplan
+UTILIZATION  := 0.56
+ASPECT       := 1.5
+CORE_MARGIN  := 20
+CHANNEL      := 40
+PAIR_GAP     := 3.78
+PIN_HALO     := 4
+RING_CORE_WIDTH := 2751
+BAND_HEIGHT  := 0.38
+SIGNAL_LAYERS := Metal2-Metal5
+PIN_LAYER_HORIZONTAL := Metal3
+PIN_LAYER_VERTICAL := Metal2
+
+# scan
+SCAN_MAP     := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SCAN_CHAINS  := 16
+SCAN_NOT_LAST := *reset_sync*
+
+# power grid
+RAIL_WIDTH   := 0.44
+STRAP_WIDTH  := 2.2
+STRAP_PITCH  := 75.6
+MACRO_STRAP_WIDTH := 2.0
+MACRO_STRAP_PITCH := 20.0
+
+# placement
+PLACE_DENSITY := 0.60
+CAPTURE_DEPTH := 11.34
+
+# picture, microns per pixel
+PICTURE_RESOLUTION := 2

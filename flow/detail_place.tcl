@@ -1,0 +1,46 @@
+set stage_input $::env(BUILD)/3_2_stitch.odb
+source flow/load.tcl
+
+set reports $::env(REPORTS)
+
+# port buffers, then slew, load and fanout, which also gives scan_en and the reset their trees
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup at placement, clocks still ideal
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# reports in the functional mode, with scan_en low as sign-off holds it
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at both
+report_wns -digits 3 > $reports/place_wns.txt
+report_tns -digits 3 > $reports/place_tns.txt
+report_worst_slack -min -digits 3 > $reports/place_hold.txt
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end > $reports/place_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/place_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_design_area > $reports/place_area.txt
+
+# hold into a line slot's data inputs at both corners, the fast one timing the SRAM by its m55C view
+set slot [get_full_name [lindex [get_cells -hierarchical *luma_slot0*u_macro] 0]]
+set report [open $reports/place_macro_hold.txt w]
+puts $report "fast corner: $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)"
+close $report
+foreach corner {fast slow} {
+  report_checks -path_delay min -corner $corner -to [get_pins $slot/A_DIN*] -digits 3 >> $reports/place_macro_hold.txt
+}
+
+# endpoints without a check
+check_setup -verbose -unconstrained_endpoints \
+  > $reports/place_unconstrained.txt
+
+write_db $::env(BUILD)/3_3_place.odb
+write_def $::env(BUILD)/3_place.def
