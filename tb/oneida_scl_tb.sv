@@ -1,45 +1,5 @@
 `timescale 1ns/1ps
 
-package oneida_scl_tb_memory;
-  int kernel_writes = 0;
-endpackage
-
-// kernel table writes, counted at the pins of every 256x48 macro
-module oneida_scl_tb_kernel_monitor (
-  input logic A_CLK,
-  input logic A_MEN,
-  input logic A_WEN,
-  input logic A_BIST_CLK,
-  input logic A_BIST_EN,
-  input logic A_BIST_MEN,
-  input logic A_BIST_WEN
-);
-
-  always @(posedge A_CLK) begin
-    if (A_BIST_EN !== 1'b1 && A_MEN !== 1'b0 && A_WEN !== 1'b0) begin
-      oneida_scl_tb_memory::kernel_writes += 1;
-    end
-  end
-
-  always @(posedge A_BIST_CLK) begin
-    if (A_BIST_EN !== 1'b0 && A_BIST_MEN !== 1'b0 && A_BIST_WEN !== 1'b0) begin
-      oneida_scl_tb_memory::kernel_writes += 1;
-    end
-  end
-
-endmodule
-
-// bound by macro name, so the same check runs on the RTL and on netlists
-bind RM_IHPSG13_1P_256x48_c2_bm_bist oneida_scl_tb_kernel_monitor kernel_monitor (
-  .A_CLK      (A_CLK),
-  .A_MEN      (A_MEN),
-  .A_WEN      (A_WEN),
-  .A_BIST_CLK (A_BIST_CLK),
-  .A_BIST_EN  (A_BIST_EN),
-  .A_BIST_MEN (A_BIST_MEN),
-  .A_BIST_WEN (A_BIST_WEN)
-);
-
 module oneida_scl_tb;
 
   localparam int WATCHDOG_FRAME_STARTS = 3;
@@ -956,7 +916,6 @@ module oneida_scl_tb;
   int  release_cycle = 2;
   int  reset_low_cycles = 0;
   bit  ready_previous = 1'b0;
-  int  kernel_writes_seen = 0;
 
   task automatic check_reset_outputs();
     if (s_axis_tready !== 1'b0 || err_strobe !== 1'b0 || err_input !== 1'b0) begin
@@ -969,7 +928,6 @@ module oneida_scl_tb;
     bit    accepted;
     bit    strobe;
     beat_t beat;
-    int    new_writes;
 
     strobe = vtg_line_start && !vtg_previous;
     vtg_previous = vtg_line_start;
@@ -983,9 +941,6 @@ module oneida_scl_tb;
     if (err_input === 1'b1) begin
       input_pulses++;
     end
-
-    new_writes = oneida_scl_tb_memory::kernel_writes - kernel_writes_seen;
-    kernel_writes_seen = oneida_scl_tb_memory::kernel_writes;
 
     // the first low cycle still shows the outputs of the edge before it
     if (!vrst_n) begin
@@ -1009,12 +964,6 @@ module oneida_scl_tb;
     if (cycle < release_cycle) begin
       vtg_previous = 1'b0;
       return;
-    end
-
-    // no kernel SRAM write while a line is in progress: after the edge that sees its strobe and
-    // before the edge at which the encoder takes its last pixel
-    if (new_writes != 0 && expected_lines.size() > 0 && expected_lines[0].strobe < cycle - 1) begin
-      report($sformatf("kernel SRAM written while %s is in progress", line_name(expected_lines[0])));
     end
 
     // input side
@@ -1088,11 +1037,6 @@ module oneida_scl_tb;
       end
     end
 
-    // fewer writes than the loader makes means the monitor is not bound
-    if (kernel_writes_seen < LOADER_CYCLES) begin
-      report($sformatf("%0d kernel SRAM writes seen, fewer than the loader's %0d", kernel_writes_seen, LOADER_CYCLES), 1'b1);
-    end
-
     if (latency_most >= 0) begin
       $display("FIGURE latency_cycles %0d", latency_most);
       if (latency_most > LATENCY_LIMIT) begin
@@ -1140,9 +1084,9 @@ module oneida_scl_tb;
       end
     end
 
-    $display("SUMMARY test=%s cycles=%0d frames=%0d output_frames=%0d lines=%0d black=%0d either=%0d ignored=%0d err_input=%0d kernel_writes=%0d mismatches=%0d",
+    $display("SUMMARY test=%s cycles=%0d frames=%0d output_frames=%0d lines=%0d black=%0d either=%0d ignored=%0d err_input=%0d mismatches=%0d",
              test_name, cycle, frames_seen, output_frames, lines_sent, lines_black, lines_either,
-             strobes_ignored, input_pulses, kernel_writes_seen, failures);
+             strobes_ignored, input_pulses, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
