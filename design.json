@@ -1,6 +1,20 @@
 {
   "top": "oneida_scl",
-  "files": [],
+  "files": ["rtl/scl_reset_sync.sv",
+            "rtl/scl_clock_gate.sv",
+            "rtl/scl_sram_256x64.sv",
+            "rtl/scl_sram_256x48.sv",
+            "rtl/scl_config.sv",
+            "rtl/scl_input.sv",
+            "rtl/scl_line_buffer.sv",
+            "rtl/scl_window.sv",
+            "rtl/scl_tensor.sv",
+            "rtl/scl_interpolator.sv",
+            "rtl/scl_steering.sv",
+            "rtl/scl_separable_filter.sv",
+            "rtl/scl_polyphase.sv",
+            "rtl/scl_blend.sv",
+            "rtl/oneida_scl.sv"],
   "inc": [],
   "clocks": [{"port": "vclk", "period_ns": 6.1728, "target_ns": 6.1728}],
   "reset": {"port": "vrst_n", "active": "low", "sync": false},

@@ -236,3 +236,93 @@ in the datapath. The thresholds come from the output bank and change only betwee
 ``line_prepare``. Kernel writes from ``scl_config`` (``kernel_write``, ``kernel_table``,
 ``kernel_entry``, ``kernel_taps``) arrive only while no line is in progress. ``scl_blend`` drives
 ``m_axis_*`` and ``err_underrun`` from registers.
+
+Line buffer and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scl_line_buffer`` owns the ten slot SRAMs and decides each line. ``scl_window`` fetches the
+words of the line from the four slots that hold rows ``n - 1`` to ``n + 2`` (clamped as in Patch),
+all four at one column address, and builds the windows. The words of a column beyond an edge are
+replaced by the edge sample as they arrive, so the windows need no clamping of their own. The
+horizontal position keeps its 16 fraction bits, and the carry of each addition is registered in
+copies that enable the window flip-flops one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``line_begin``
+     - to window
+     - 1
+     - one-cycle pulse that starts a line
+   * - ``line_black``
+     - to window
+     - 1
+     - with ``line_begin``, the line is black and nothing is fetched
+   * - ``line_frame``
+     - to window
+     - 1
+     - with ``line_begin``, the line is line 0 of an output frame
+   * - ``luma_read``, ``luma_address``
+     - to line buffer
+     - 1, 8
+     - read one word of the four read slots' luma SRAMs
+   * - ``chroma_read``, ``chroma_address``
+     - to line buffer
+     - 1, 8
+     - read one word of the four read slots' chroma SRAMs
+   * - ``luma_rows``
+     - to window
+     - 256
+     - word of window row ``i`` at bits ``64 * i + 63`` down to ``64 * i``, two edges after its
+       address
+   * - ``chroma_rows``
+     - to window
+     - 256
+     - the same for chroma
+
+The prefetch holds three words of each row and plane and fetches the next word as soon as one
+has been used up, so a line at 1x reads one word of each plane in every eight pixels.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Edges are counted from edge ``s``, at which the port flip-flop of ``vtg_line_start`` sees the
+strobe. Every line, black or not, takes the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - ``s + 1``
+     - strobe ignored (``err_strobe``), or frame start detected and line counted
+   * - ``s + 2``
+     - pending bank taken (``frame_take``), row completion and frame closure sampled
+   * - ``s + 3``
+     - output bank copied, rows ``n - 1`` to ``n + 2`` and ``min(n + 2, SRC_HEIGHT - 1)`` found,
+       for line 0 from the pending bank
+   * - ``s + 4``
+     - image or black, slot of each window row, ``line_begin``
+   * - ``s + 5``
+     - ``line_prepare`` for an image line, first word address
+   * - ``s + 5`` to ``s + 9``
+     - five words of each plane fetched
+   * - ``s + 11``
+     - windows loaded, first ``pixel_valid``
+   * - ``s + 20``
+     - first ``m_axis_tvalid``, nine edges through the datapath
+
+At edge ``s + 2`` the line buffer takes ``pending_full``, ``store_done``, ``frame_close`` and
+``frame_empty`` as they stand after edge ``s + 1``. The input side changes each of them three
+edges after the acceptance edge of the beat that causes it (``frame_open`` as well, and a row's
+``store_start`` no earlier than its frame's ``frame_open``), so a beat accepted two cycles before
+the strobe counts for it and a beat accepted one cycle before does not.
+
+The last pixel of a line is set at the port at edge ``s + 19 + OUT_WIDTH``, and a strobe seen at
+edge ``s + 20 + OUT_WIDTH`` or earlier is ignored. At edge ``s + 21 + OUT_WIDTH`` the slots of the
+frame being sent whose rows lie below row ``n - 1`` of the next line are freed, except the slot of
+its last complete row.
