@@ -1,5 +1,5 @@
 DESIGN     := oneida_scl
-DIRECTIONS ?= 12
+DIRECTIONS ?= 16
 BUILD      ?= build/$(DESIGN)
 THREADS    := 8
 
@@ -19,8 +19,11 @@ export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
 export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PICTURE_RESOLUTION
+export CTS_CLUSTER_SIZE CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW
+export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN
 
 .PHONY: all synth floorplan scan pdn global stitch place picture check early ci-flow run clean
+.PHONY: cts grt
 all: place check picture
 
 $(LOGS) $(REPORTS):
@@ -59,6 +62,16 @@ $(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl
 place: $(BUILD)/3_3_place.odb
 $(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/detail_place.tcl $(SDC_FUNC)
 	$(call layout,3_3_place,flow/detail_place.tcl)
+
+# clock tree, with the SRAMs clocked ahead of their capture registers, and repair
+cts: $(BUILD)/4_1_cts.odb
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/clock_report.tcl flow/timing_report.tcl $(SDC_FUNC)
+	$(call layout,4_1_cts,flow/clock_tree.tcl)
+
+# global route on the signal layers, antennas, repair on the global routes
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl
+	$(call layout,5_1_grt,flow/global_route.tcl)
 
 # layout picture from the placed DEF
 picture: $(REPORTS)/place.png

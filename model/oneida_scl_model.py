@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import sys
 
-DIRECTIONS = 12
+DIRECTIONS = 16
 
 # 52707379 rather than round(pi * 2**24) = 52707179, to match the hardware constant
 PI_Q24 = 52707379

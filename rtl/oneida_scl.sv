@@ -1,5 +1,5 @@
 module oneida_scl #(
-  parameter int DIRECTIONS = 12
+  parameter int DIRECTIONS = 16
 ) (
   input  logic        vclk,
   input  logic        vrst_n,
