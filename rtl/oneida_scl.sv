@@ -18,6 +18,7 @@ module oneida_scl #(
   output logic        err_input,
   input  logic        scan_en,
   input  logic        scan_mode,
+  // scan_in reaches only the chains that are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -185,9 +186,7 @@ module oneida_scl #(
     .out_out_width      (out_out_width),
     .out_out_height     (out_out_height),
     .out_origin_x       (out_origin_x),
-    .out_origin_y       (),
     .out_frac_x         (out_frac_x),
-    .out_frac_y         (),
     .out_step_x         (out_step_x),
     .out_step_y         (out_step_y),
     .out_energy_min     (out_energy_min),

@@ -29,9 +29,7 @@ module scl_config (
   output logic [10:0] out_out_width,
   output logic [10:0] out_out_height,
   output logic [10:0] out_origin_x,
-  output logic [10:0] out_origin_y,
   output logic [15:0] out_frac_x,
-  output logic [15:0] out_frac_y,
   output logic [16:0] out_step_x,
   output logic [16:0] out_step_y,
   output logic [23:0] out_energy_min,
@@ -354,9 +352,8 @@ module scl_config (
   assign pending_frac_y = pending.frac_y;
   assign pending_step_y = pending.step_y;
 
-  // output bank
-  logic  output_clock;
-  bank_t output_bank;
+  // The output bank holds no ORIGIN_Y or FRAC_Y, because line 0 takes them from the pending bank.
+  logic output_clock;
 
   scl_clock_gate u_output_gate (
     .clk         (clk),
@@ -367,27 +364,35 @@ module scl_config (
 
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
-      output_bank <= RESET_BANK;
+      out_src_width <= RESET_BANK.src_width;
+      out_src_height <= RESET_BANK.src_height;
+      out_out_width <= RESET_BANK.out_width;
+      out_out_height <= RESET_BANK.out_height;
+      out_origin_x <= RESET_BANK.origin_x;
+      out_frac_x <= RESET_BANK.frac_x;
+      out_step_x <= RESET_BANK.step_x;
+      out_step_y <= RESET_BANK.step_y;
+      out_energy_min <= RESET_BANK.energy_min;
+      out_coherence_min <= RESET_BANK.coherence_min;
+      out_alias_t1 <= RESET_BANK.alias_t1;
+      out_alias_t2 <= RESET_BANK.alias_t2;
+      out_alias_t3 <= RESET_BANK.alias_t3;
     end else begin
-      output_bank <= pending;
+      out_src_width <= pending.src_width;
+      out_src_height <= pending.src_height;
+      out_out_width <= pending.out_width;
+      out_out_height <= pending.out_height;
+      out_origin_x <= pending.origin_x;
+      out_frac_x <= pending.frac_x;
+      out_step_x <= pending.step_x;
+      out_step_y <= pending.step_y;
+      out_energy_min <= pending.energy_min;
+      out_coherence_min <= pending.coherence_min;
+      out_alias_t1 <= pending.alias_t1;
+      out_alias_t2 <= pending.alias_t2;
+      out_alias_t3 <= pending.alias_t3;
     end
   end
-
-  assign out_src_width = output_bank.src_width;
-  assign out_src_height = output_bank.src_height;
-  assign out_out_width = output_bank.out_width;
-  assign out_out_height = output_bank.out_height;
-  assign out_origin_x = output_bank.origin_x;
-  assign out_origin_y = output_bank.origin_y;
-  assign out_frac_x = output_bank.frac_x;
-  assign out_frac_y = output_bank.frac_y;
-  assign out_step_x = output_bank.step_x;
-  assign out_step_y = output_bank.step_y;
-  assign out_energy_min = output_bank.energy_min;
-  assign out_coherence_min = output_bank.coherence_min;
-  assign out_alias_t1 = output_bank.alias_t1;
-  assign out_alias_t2 = output_bank.alias_t2;
-  assign out_alias_t3 = output_bank.alias_t3;
 
   // reset loader
   logic [7:0] loader_count;

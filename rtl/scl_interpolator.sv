@@ -3,8 +3,11 @@ module scl_interpolator #(
   parameter int DIRECTIONS = 12
 ) (
   input  logic               clk,
+  // the horizontal interpolator reads only the top bit of the line phase and no pixel phase
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]         line_phase,
   input  logic [5:0]         pixel_phase_x,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [511:0]       window,
   input  logic [27:0]        weights,
   output logic signed [17:0] value

@@ -171,6 +171,7 @@ module scl_line_buffer #(
   logic [1:0]        done_next;
   logic [10:0]       last_next [2];
   logic              done_role;
+  logic [10:0]       done_row;
   logic              input_role;
   logic              output_dead;
   logic              drop;
@@ -180,7 +181,6 @@ module scl_line_buffer #(
 
   assign output_dead = !frame_active || !frame_ready || role_discarded[OUTPUT];
   assign drop = input_taken && !frame_open && output_dead;
-  assign done_role = slot_owner[write_index];
   assign input_role = input_taken;
 
   always_comb begin
@@ -196,6 +196,18 @@ module scl_line_buffer #(
 
   assign claim = store_start && !drop && free_any;
 
+  // role and row of the slot being written, zero for an unused slot number
+  always_comb begin
+    done_role = 1'b0;
+    done_row = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (write_index == 3'(k)) begin
+        done_role = slot_owner[k];
+        done_row = slot_row[k];
+      end
+    end
+  end
+
   // events in order: row done, close, open, take
   always_comb begin
     taken_next = input_taken;
@@ -206,7 +218,7 @@ module scl_line_buffer #(
 
     if (store_done && write_claimed) begin
       done_next[done_role] = 1'b1;
-      last_next[done_role] = slot_row[write_index];
+      last_next[done_role] = done_row;
     end
 
     if (frame_close) begin
@@ -617,11 +629,18 @@ module scl_line_buffer #(
     .read_data  (chroma_data[4])
   );
 
-  // read data by window row
+  // Read data by window row. The loop over the slots reads an unused slot number as zero rather
+  // than past the end of the array, where synthesis may give any value.
   always_comb begin
+    luma_rows = '0;
+    chroma_rows = '0;
     for (int i = 0; i < 4; i++) begin
-      luma_rows[i * 64 +: 64] = luma_data[row_slot[i]];
-      chroma_rows[i * 64 +: 64] = chroma_data[row_slot[i]];
+      for (int k = 0; k < SLOTS; k++) begin
+        if (row_slot[i] == 3'(k)) begin
+          luma_rows[i * 64 +: 64] = luma_data[k];
+          chroma_rows[i * 64 +: 64] = chroma_data[k];
+        end
+      end
     end
   end
 

@@ -53,13 +53,22 @@ module scl_polyphase (
       end else if (pixel_valid && pixel_last) begin
         line_open <= 1'b0;
       end
-
-      // kernel tables and line phase stay fixed while a line is in the filter
-      assert (!(kernel_write && (line_open || pixel_valid || (|valid))));
-      assert (!(line_prepare && (pixel_valid || (|valid))));
-      assert (!(pixel_valid && preparing && prepare_step < 3'd5));
     end
   end
+
+  // Kernel tables and line phase stay fixed while a line is in the filter. The checks are off while
+  // the reset is low or unknown, so that a four-state simulation does not fail before it acts.
+  // Lint counts the disable condition as a synchronous use of the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  kernel_write_outside_lines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(kernel_write && (line_prepare || line_open || pixel_valid || (|valid))));
+
+  prepare_between_lines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(line_prepare && (pixel_valid || (|valid))));
+
+  prepare_before_pixels: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(pixel_valid && preparing && prepare_step < 3'd5));
+  /* verilator lint_on SYNCASYNCNET */
 
   scl_clock_gate u_clock_gate (
     .clk         (clk),

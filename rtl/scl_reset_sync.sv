@@ -15,7 +15,13 @@ module scl_reset_sync (
     end
   end
 
-  // scan bypass so that test patterns control the reset directly
-  assign rst_n = scan_mode ? async_rst_n : stages[1];
+  // The scan bypass is one multiplexer cell, because a choice built of gates can glitch the reset
+  // when scan_mode and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (async_rst_n),
+    .S  (scan_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -21,15 +21,13 @@ module scl_steering #(
     longint w0;
     longint w2;
     longint w3;
-    longint w1;
     for (int phase = 0; phase < 64; phase++) begin
       cubic = longint'(phase) * phase * phase;
       square = longint'(phase) * phase;
       w0 = (-cubic + 128 * square - 4096 * phase + 1024) >>> 11;
       w2 = (-3 * cubic + 256 * square + 4096 * phase + 1024) >>> 11;
       w3 = (cubic - 64 * square + 1024) >>> 11;
-      w1 = 256 - w0 - w2 - w3;
-      table_bits[phase * 28 +: 28] = {5'(-w3), 9'(w2), 9'(w1), 5'(-w0)};
+      table_bits[phase * 28 +: 28] = {5'(-w3), 9'(w2), 9'(256 - w0 - w2 - w3), 5'(-w0)};
     end
     return table_bits;
   endfunction

@@ -111,11 +111,11 @@ module scl_tensor #(
   endfunction
 
   function automatic logic [8:0] curvature(input logic [7:0] prior, input logic [7:0] middle, input logic [7:0] later);
-    logic [10:0] forward;
-    logic [9:0]  backward;
-    forward = {3'b000, prior} + {3'b000, later} - {2'b00, middle, 1'b0};
-    backward = {1'b0, middle, 1'b0} - {2'b00, prior} - {2'b00, later};
-    return forward[10] ? backward[8:0] : forward[8:0];
+    logic [9:0] forward;
+    logic [8:0] backward;
+    forward = {2'b00, prior} + {2'b00, later} - {1'b0, middle, 1'b0};
+    backward = {middle, 1'b0} - {1'b0, prior} - {1'b0, later};
+    return forward[9] ? backward : forward[8:0];
   endfunction
 
   logic       gated_clk;
@@ -289,13 +289,10 @@ module scl_tensor #(
 
     logic signed [37:0] sine_term;
     logic signed [37:0] cosine_term;
-    logic signed [37:0] turn;
 
     assign sine_term = SINE < 0 ? -(38'(cross_product_s5[SINE_INDEX]) <<< 1) : 38'(cross_product_s5[SINE_INDEX]) <<< 1;
     assign cosine_term = COSINE < 0 ? -38'(skew_product_s5[COSINE_INDEX]) : 38'(skew_product_s5[COSINE_INDEX]);
-    assign turn = sine_term - cosine_term;
-
-    assign side[boundary] = !turn[37];
+    assign side[boundary] = sine_term >= cosine_term;
   end
 
   // coherence steps

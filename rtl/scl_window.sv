@@ -5,6 +5,7 @@ module scl_window (
   input  logic         line_begin,
   input  logic         line_black,
   input  logic         line_frame,
+  // bit 11 is set only for 2048, whose last column and pair the low bits give by wrapping
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  src_width,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -416,11 +417,42 @@ module scl_window (
   logic [63:0] chroma_column;
   logic [1:0]  luma_next_entry;
   logic [1:0]  chroma_next_entry;
+  logic [2:0]  luma_next_byte;
+  logic [1:0]  chroma_next_pair;
 
   assign luma_next_entry = luma_pointer_entry == 2'd2 ? 2'd0 : luma_pointer_entry + 2'd1;
   assign chroma_next_entry = chroma_pointer_entry == 2'd2 ? 2'd0 : chroma_pointer_entry + 2'd1;
+  assign luma_next_byte = luma_pointer_byte + 3'd1;
+  assign chroma_next_pair = chroma_pointer_pair + 2'd1;
   assign luma_cross = luma_shift[0] && luma_pointer_byte == 3'd7;
   assign chroma_cross = chroma_shift[0] && chroma_pointer_pair == 2'd3;
+
+  // entries at the pointers and after them, zero for the unused entry number
+  logic [255:0] luma_current;
+  logic [255:0] luma_following;
+  logic [255:0] chroma_current;
+  logic [255:0] chroma_following;
+
+  always_comb begin
+    luma_current = '0;
+    luma_following = '0;
+    chroma_current = '0;
+    chroma_following = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (luma_pointer_entry == 2'(entry)) begin
+        luma_current = luma_buffer[entry];
+      end
+      if (luma_next_entry == 2'(entry)) begin
+        luma_following = luma_buffer[entry];
+      end
+      if (chroma_pointer_entry == 2'(entry)) begin
+        chroma_current = chroma_buffer[entry];
+      end
+      if (chroma_next_entry == 2'(entry)) begin
+        chroma_following = chroma_buffer[entry];
+      end
+    end
+  end
 
   always_ff @(posedge luma_window_clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -431,9 +463,9 @@ module scl_window (
       end else if (luma_shift[i]) begin
         window_luma[i * 128 +: 128] <= {luma_column[i * 8 +: 8], window_luma[i * 128 + 8 +: 120]};
         if (luma_pointer_byte == 3'd7) begin
-          luma_column[i * 8 +: 8] <= luma_buffer[luma_next_entry][i * 64 +: 8];
+          luma_column[i * 8 +: 8] <= luma_following[i * 64 +: 8];
         end else begin
-          luma_column[i * 8 +: 8] <= luma_buffer[luma_pointer_entry][i * 64 + 32'(luma_pointer_byte + 3'd1) * 8 +: 8];
+          luma_column[i * 8 +: 8] <= luma_current[i * 64 + luma_next_byte * 8 +: 8];
         end
       end
     end
@@ -444,7 +476,7 @@ module scl_window (
       if (luma_pointer_byte == 3'd7) begin
         luma_pointer_entry <= luma_next_entry;
       end
-      luma_pointer_byte <= luma_pointer_byte + 3'd1;
+      luma_pointer_byte <= luma_next_byte;
     end
   end
 
@@ -457,9 +489,9 @@ module scl_window (
       end else if (chroma_shift[i]) begin
         window_chroma[i * 128 +: 128] <= {chroma_column[i * 16 +: 16], window_chroma[i * 128 + 16 +: 112]};
         if (chroma_pointer_pair == 2'd3) begin
-          chroma_column[i * 16 +: 16] <= chroma_buffer[chroma_next_entry][i * 64 +: 16];
+          chroma_column[i * 16 +: 16] <= chroma_following[i * 64 +: 16];
         end else begin
-          chroma_column[i * 16 +: 16] <= chroma_buffer[chroma_pointer_entry][i * 64 + 32'(chroma_pointer_pair + 2'd1) * 16 +: 16];
+          chroma_column[i * 16 +: 16] <= chroma_current[i * 64 + chroma_next_pair * 16 +: 16];
         end
       end
     end
@@ -470,7 +502,7 @@ module scl_window (
       if (chroma_pointer_pair == 2'd3) begin
         chroma_pointer_entry <= chroma_next_entry;
       end
-      chroma_pointer_pair <= chroma_pointer_pair + 2'd1;
+      chroma_pointer_pair <= chroma_next_pair;
     end
   end
 

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/tb}
 cases=${CASES:-tests/cases}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 if [ -n "${RTL_FILES:-}" ]; then
   files=$RTL_FILES
@@ -28,7 +29,7 @@ if [ -z "$tests" ]; then
   exit 1
 fi
 
-# build
+# build; kit cells without a model in tb/models come from the kit's library
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module oneida_scl_tb --timescale 1ns/1ps +define+FUNCTIONAL \
@@ -39,6 +40,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/models/*.v \
+  -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
   tb/oneida_scl_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -n 30 "$build/build.log" >&2
