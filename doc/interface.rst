@@ -121,7 +121,10 @@ Input stream
 A transfer takes place in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both
 high. The DMA must hold a beat stable while ``s_axis_tvalid`` is high and ``s_axis_tready`` is
 low. ``s_axis_tready`` is registered, so it may be high in a cycle in which the DMA has nothing
-to send.
+to send. For the same reason the block lowers it one beat ahead where the next beat could be one
+that must wait: for a cycle after each complete row while a frame is waiting for the pending
+bank, and before the last beat of a row whose successor has no free slot yet. The DMA must not
+rely on ``s_axis_tready`` staying high between beats.
 
 .. list-table:: Beat kinds
    :header-rows: 1

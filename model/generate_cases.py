@@ -264,6 +264,9 @@ class Timeline:
         holding = False
         last_accept = 0
         output_number = 0
+        stored_done = set()
+        boundary_drops = set()
+        held_estimated = False
 
         def free(frame, rows=None):
             for key in [key for key in used if key[0] == frame and (rows is None or key[1] in rows)]:
@@ -309,6 +312,7 @@ class Timeline:
                         if idle == 0 and t >= not_before:
                             shown = next_show
                             self.presented[shown] = t
+                            held_estimated = False
                             slack = t - first_free
                             next_show += 1
                             rolled = False
@@ -424,12 +428,14 @@ class Timeline:
 
             # input side
             info = trace[next_accept] if next_accept < count else None
-            hold = in_reset or t < ready_at or waiting is not None or kernel_hold or t <= pad_until
-            if not hold and info is not None and info["kind"] == "pixel" and info["stored"] \
+            estimated = in_reset or t < ready_at or waiting is not None or kernel_hold or t <= pad_until
+            if not estimated and info is not None and info["kind"] == "pixel" and info["stored"] \
                     and info["frame"] not in ended and (info["frame"], info["row"]) not in used and not free_since:
-                hold = True
-            if hold:
+                estimated = True
+            hold = estimated or t in boundary_drops
+            if estimated:
                 last_low = t
+                held_estimated = shown is not None
             if shown is not None and not hold and not in_reset:
                 beat = shown
                 taken = True
@@ -469,6 +475,12 @@ class Timeline:
                     kernel_start = None
                 if info.get("row_end"):
                     finish = t + info["pad"]
+                    # a frame still in the pending bank with a stored row drops s_axis_tready for a
+                    # cycle after each full row, since the beat behind the row may be a first beat
+                    if info["stored"]:
+                        stored_done.add(frame)
+                    if not info["pad"] and pending == frame and frame in stored_done:
+                        boundary_drops.add(t + 2)
                     # the end of padding is an estimate, so a short row never decides a line exactly
                     decider = None if info["pad"] else beat
                     self.complete_at[(frame, info["row"])] = finish
@@ -481,7 +493,7 @@ class Timeline:
                         open_frame = None
                 quiet = t - last_low
                 anchored = slack >= SAFE or (beat > 0 and self.exact[beat - 1])
-                self.exact[beat] = anchored and t == self.presented[beat] and quiet >= SAFE
+                self.exact[beat] = anchored and not held_estimated and quiet >= SAFE
 
             # testbench watchdog, one frame start to spare
             if shown is not None and self.accepted[shown] is None and not in_reset:
@@ -766,6 +778,8 @@ class Case:
         # the expected images come from the written stimulus alone
         stream = model.run_stream(model.read_stim(stim_path), directions)
         expect = [HEADER, f"# DIRECTIONS {directions}"] + model.expect_lines(stream, directions)
+        black = [f"K {frame} {line}" for frame, line in sorted(self.black)]
+        expect[-1:-1] = black
         with open(os.path.join(folder, self.name + ".expect"), "w") as handle:
             handle.write("\n".join(expect) + "\n")
         return stream
@@ -858,7 +872,7 @@ def crops(case):
         case.output(frame, period)
 
 
-# config: every register changed between frames, and packets inside a frame
+# config: every register changed between frames, packets inside a frame, and single-beat rows
 def config(case):
     period = 120
     settings = [
@@ -895,6 +909,13 @@ def config(case):
     frames.append(case.frame(Picture(64, 7, 312), cut=(3, 11)))
     case.packet(STEP_Y=0x6000, FRAC_Y=0xE000, ALIAS_T1=400, ALIAS_T2=800, ALIAS_T3=1600)
     frames.append(case.frame(Picture(64, 7, 313)))
+
+    # the narrowest source, where every row is a single beat, and a frame of a single beat
+    case.packet(SRC_WIDTH=2, SRC_HEIGHT=4, OUT_WIDTH=16, OUT_HEIGHT=4, ORIGIN_X=0, ORIGIN_Y=0, FRAC_X=0x3000,
+                FRAC_Y=0x5000, STEP_X=0x3000, STEP_Y=0xA000)
+    frames.append(case.frame(Picture(2, 4, 314)))
+    case.packet(SRC_HEIGHT=1, OUT_HEIGHT=2, FRAC_Y=0x9000)
+    frames.append(case.frame(Picture(2, 1, 315)))
 
     case.warmup(300, period)
     for frame in frames:

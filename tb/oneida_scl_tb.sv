@@ -10,6 +10,8 @@ module oneida_scl_tb;
   localparam int REPORT_LIMIT = 8;
   localparam int RESET_LEAD = 6;
   localparam int LOADER_CYCLES = 256;
+  localparam int SLOTS = 5;
+  localparam int INPUT_ERROR_WINDOW = 8;
   localparam logic [15:0] BLACK = 16'h8010;
 
   localparam byte KIND_BEAT = "B";
@@ -114,6 +116,7 @@ module oneida_scl_tb;
   frame_t      frames[$];
   logic [15:0] pixels[$];
   int          expected_input_pulses = -1;
+  bit          planned_black[longint];
 
   // outcome
   int    failures = 0;
@@ -320,6 +323,13 @@ module oneida_scl_tb;
         end
         index = frames.size() - 1;
         frames[index].pixels += count;
+      end else if (word == "K") begin
+        count = $sscanf(text, "%s %d %d", word, fields[0], fields[1]);
+        if (count != 3 || fields[0] < 0 || fields[0] >= frames.size() || fields[1] < 0
+            || fields[1] >= frames[fields[0]].height) begin
+          abandon($sformatf("%s:%0d: bad black line", path, number));
+        end
+        planned_black[row_key(fields[0], fields[1])] = 1'b1;
       end else if (word == "N") begin
         count = $sscanf(text, "%s %d", word, expected_input_pulses);
         if (count != 2 || expected_input_pulses < 0) begin
@@ -367,6 +377,7 @@ module oneida_scl_tb;
   logic [31:0] random_state = 32'd1;
   int          reset_start = -RESET_LEAD;
   int          reset_end = 0;
+  logic [31:0] noise_state = 32'h2545F491;
 
   function automatic bit roll_stall();
     random_state = random_state ^ (random_state << 13);
@@ -421,10 +432,14 @@ module oneida_scl_tb;
       end
     end
 
+    // noise on the bus while tvalid is low, which the block must ignore
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
     s_axis_tvalid = beat_shown;
-    s_axis_tuser = beat_shown ? shown.tuser : 2'b00;
-    s_axis_tlast = beat_shown ? shown.tlast : 1'b0;
-    s_axis_tdata = beat_shown ? shown.data : 32'd0;
+    s_axis_tuser = beat_shown ? shown.tuser : noise_state[1:0];
+    s_axis_tlast = beat_shown ? shown.tlast : noise_state[2];
+    s_axis_tdata = beat_shown ? shown.data : noise_state;
     vrst_n = !(cycle >= reset_start && cycle < reset_end);
   endtask
 
@@ -464,20 +479,47 @@ module oneida_scl_tb;
     shadow_step_y = 32'h10000;
   endtask
 
-  task automatic write_register(logic [31:0] data);
+  // the register write, and whether it pulses err_input
+  function automatic bit write_register(logic [31:0] data);
     int value;
+    int raw;
     value = int'(data[23:0]);
     case (data[31:24])
-      8'h00: shadow_src_width = limit(value & 32'hFFE, 2, 2048);
-      8'h01: shadow_src_height = limit(value & 32'h7FF, 1, 2047);
-      8'h02: shadow_out_width = limit(value & 32'h7FE, 2, 1920);
-      8'h03: shadow_out_height = limit(value & 32'h7FF, 1, 2047);
+      8'h00: begin
+        raw = value & 32'hFFF;
+        shadow_src_width = limit(raw & 32'hFFE, 2, 2048);
+        return shadow_src_width != raw;
+      end
+      8'h01: begin
+        shadow_src_height = limit(value & 32'h7FF, 1, 2047);
+        return (value & 32'h7FF) == 0;
+      end
+      8'h02: begin
+        raw = value & 32'h7FF;
+        shadow_out_width = limit(raw & 32'h7FE, 2, 1920);
+        return shadow_out_width != raw;
+      end
+      8'h03: begin
+        shadow_out_height = limit(value & 32'h7FF, 1, 2047);
+        return (value & 32'h7FF) == 0;
+      end
       8'h05: shadow_origin_y = value & 32'h7FF;
       8'h07: shadow_frac_y = value & 32'hFFFF;
-      8'h09: shadow_step_y = limit(value & 32'h1FFFF, 32'h2000, 32'h10000);
-      default: ;
+      8'h08: begin
+        raw = value & 32'h1FFFF;
+        return raw != limit(raw, 32'h2000, 32'h10000);
+      end
+      8'h09: begin
+        raw = value & 32'h1FFFF;
+        shadow_step_y = limit(raw, 32'h2000, 32'h10000);
+        return shadow_step_y != raw;
+      end
+      8'h0B: return (value & 32'h1F) > 16;
+      8'h04, 8'h06, 8'h0A, 8'h0C, 8'h0D, 8'h0E, 8'h10, 8'h11: ;
+      default: return 1'b1;
     endcase
-  endtask
+    return 1'b0;
+  endfunction
 
   // input side, two cycles behind the pins
   beat_t  accepted_beats[$];
@@ -495,6 +537,15 @@ module oneida_scl_tb;
   bit     frame_lost[$];
   int     short_row_tlast[longint];
   int     ready_rises[$];
+  int     boundary_cycle = -1;
+
+  // causes of err_input in stream order; a beat that may wait inside the block behind the one
+  // before it has no deadline
+  int     cause_cycles[$];
+  int     cause_deadlines[$];
+  string  cause_names[$];
+  int     hold_ahead_cycle = -1;
+  bit     beat_behind;
 
   // output side state
   bit     output_active;
@@ -557,20 +608,32 @@ module oneida_scl_tb;
     end
   endtask
 
+  task automatic expect_input_error(int cycle_accepted, string name);
+    cause_cycles.push_back(cycle_accepted);
+    cause_deadlines.push_back(beat_behind ? -1 : cycle_accepted + INPUT_ERROR_WINDOW);
+    cause_names.push_back(name);
+  endtask
+
   task automatic end_row(int cycle_accepted);
     int frame;
     frame = input_frame;
     if (input_beats < frame_src_width[frame] / 2) begin
       short_row_tlast[row_key(frame, rows_done[frame])] = cycle_accepted;
+      boundary_cycle = cycle_accepted;
+      hold_ahead_cycle = cycle_accepted;
+      expect_input_error(cycle_accepted, $sformatf("short row %0d of frame=%0d", rows_done[frame], frame));
+    end else if (input_beats > frame_src_width[frame] / 2) begin
+      expect_input_error(cycle_accepted, $sformatf("long row %0d of frame=%0d", rows_done[frame], frame));
     end
     rows_done[frame]++;
     input_beats = 0;
     if (rows_done[frame] == frames[frame].src_height) begin
       input_frame = -1;
+      boundary_cycle = cycle_accepted;
     end
   endtask
 
-  task automatic close_early();
+  task automatic close_early(int cycle_accepted);
     int frame;
     bit no_stored_row;
     frame = input_frame;
@@ -581,6 +644,9 @@ module oneida_scl_tb;
     if (no_stored_row != (frames[frame].discarded != 0)) begin
       report($sformatf("frame=%0d discarded flag in the expect file disagrees with its %0d rows",
                        frame, rows_done[frame]));
+    end
+    if (no_stored_row) begin
+      expect_input_error(cycle_accepted, $sformatf("frame=%0d closed with no stored row", frame));
     end
     if (frames[frame].discarded != 0) begin
       if (pending_frame == frame) begin
@@ -624,7 +690,52 @@ module oneida_scl_tb;
     end
   endtask
 
+  // slots that must still hold a complete stored row: every row of a frame no output frame has
+  // taken, and the rows that a line not yet strobed reads
+  function automatic int rows_held(int frame, int from_row);
+    int low;
+    int high;
+    low = frames[frame].r_lo > from_row ? frames[frame].r_lo : from_row;
+    high = rows_done[frame] - 1 < frames[frame].r_hi ? rows_done[frame] - 1 : frames[frame].r_hi;
+    return high >= low ? high - low + 1 : 0;
+  endfunction
+
+  function automatic int slots_held();
+    int     held;
+    longint position;
+    held = 0;
+    if (input_frame >= 0 && input_frame != waiting_frame && !frame_taken[input_frame]) begin
+      held += rows_held(input_frame, 0);
+    end
+    if (pending_frame >= 0 && pending_frame != input_frame && !frame_taken[pending_frame]) begin
+      held += rows_held(pending_frame, 0);
+    end
+    if (output_active && output_source >= 0 && !output_discarded) begin
+      position = longint'(frames[output_source].origin_y) * 65536 + frames[output_source].frac_y
+                 + longint'(output_line) * frames[output_source].step_y;
+      held += rows_held(output_source, int'(position >>> 16) - 1);
+    end
+    return held;
+  endfunction
+
+  task automatic check_slot(beat_t beat, int frame, int row);
+    int held;
+    held = slots_held();
+    if (held >= SLOTS) begin
+      report($sformatf("beat accepted at cycle %0d for stored row %0d of frame=%0d while %0d rows hold every slot",
+                       beat.cycle, row, frame, held));
+    end
+  endtask
+
   task automatic take_beat(beat_t beat);
+    bit after_boundary;
+
+    // the block sees the end of a packet, a frame or a short row only after its last beat, so the
+    // beat right behind it cannot be refused
+    after_boundary = boundary_cycle == beat.cycle - 1;
+    boundary_cycle = -1;
+    beat_behind = hold_ahead_cycle == beat.cycle - 1;
+    hold_ahead_cycle = -1;
     if (dropping) begin
       if (!beat.tuser[0]) begin
         return;
@@ -638,17 +749,37 @@ module oneida_scl_tb;
                        waiting_frame));
     end
     if (beat.tuser[0] && input_frame >= 0) begin
-      close_early();
+      if (beat.tuser == 2'b01 && input_beats > 0) begin
+        expect_input_error(beat.cycle, $sformatf("frame start inside row %0d of frame=%0d", rows_done[input_frame],
+                                                 input_frame));
+      end
+      close_early(beat.cycle);
     end
     if (beat.tuser[1]) begin
-      write_register(beat.data);
+      if (write_register(beat.data)) begin
+        expect_input_error(beat.cycle, $sformatf("write %h", beat.data));
+      end
+      if (beat.data[31:24] == 8'h11) begin
+        hold_ahead_cycle = beat.cycle;
+      end
+      if (beat.tlast) begin
+        boundary_cycle = beat.cycle;
+      end
     end else if (beat.tuser[0]) begin
+      hold_ahead_cycle = beat.cycle;
       begin_frame(beat);
     end else if (input_frame >= 0) begin
+      if (!(input_beats == 0 && after_boundary) && input_frame != waiting_frame
+          && rows_done[input_frame] >= frames[input_frame].r_lo
+          && rows_done[input_frame] <= frames[input_frame].r_hi) begin
+        check_slot(beat, input_frame, rows_done[input_frame]);
+      end
       input_beats++;
       if (beat.tlast) begin
         end_row(beat.cycle);
       end
+    end else if (beat.tlast) begin
+      expect_input_error(beat.cycle, "row end outside a frame");
     end
   endtask
 
@@ -785,6 +916,11 @@ module oneida_scl_tb;
       end
     end
     reset_shadow();
+    cause_cycles.delete();
+    cause_deadlines.delete();
+    cause_names.delete();
+    hold_ahead_cycle = -1;
+    boundary_cycle = -1;
     dropping = 1'b1;
     input_frame = -1;
     input_beats = 0;
@@ -853,6 +989,20 @@ module oneida_scl_tb;
     end
   endtask
 
+  // the generator planned every line clear of its timing estimates, so a line of an input frame
+  // must come out black exactly when the plan says so
+  task automatic check_plan(line_t line, bit black);
+    longint key;
+    key = row_key(line.source, line.line);
+    if (black != planned_black.exists(key)) begin
+      report($sformatf("%s is sent %s, planned %s", line_name(line), black ? "black" : "with the image",
+                       black ? "with the image" : "black"));
+    end
+    if (planned_black.exists(key)) begin
+      planned_black.delete(key);
+    end
+  endtask
+
   task automatic check_output();
     line_t line;
     int    latency;
@@ -882,6 +1032,9 @@ module oneida_scl_tb;
         latency_most = latency;
       end
       line_black = line.kind == LINE_BLACK || (line.kind == LINE_EITHER && err_underrun === 1'b1);
+      if (line.source >= 0) begin
+        check_plan(line, line_black);
+      end
     end else if (m_axis_tvalid !== 1'b1) begin
       report($sformatf("%s stops after %0d pixels", line_name(line), pixel_index));
       check_quiet("after a line stopped");
@@ -909,6 +1062,25 @@ module oneida_scl_tb;
     end
     if (err_strobe !== expected) begin
       report($sformatf("err_strobe expected=%b seen=%b", expected, err_strobe));
+    end
+  endtask
+
+  task automatic check_err_input();
+    while (cause_deadlines.size() > 0 && cause_deadlines[0] >= 0 && cause_deadlines[0] < cycle) begin
+      report($sformatf("no err_input within %0d cycles of the %s at cycle %0d", INPUT_ERROR_WINDOW,
+                       cause_names[0], cause_cycles[0]));
+      void'(cause_cycles.pop_front());
+      void'(cause_deadlines.pop_front());
+      void'(cause_names.pop_front());
+    end
+    if (err_input === 1'b1) begin
+      if (cause_cycles.size() == 0) begin
+        report("err_input with no cause");
+      end else begin
+        void'(cause_cycles.pop_front());
+        void'(cause_deadlines.pop_front());
+        void'(cause_names.pop_front());
+      end
     end
   endtask
 
@@ -994,6 +1166,7 @@ module oneida_scl_tb;
       end
     end
     settle_input(cycle - 2);
+    check_err_input();
 
     // strobe, then the pins' own cycle
     if (strobe) begin
@@ -1027,6 +1200,12 @@ module oneida_scl_tb;
     end
     if (frames_seen != frames.size()) begin
       report($sformatf("%0d frames seen, the expect file lists %0d", frames_seen, frames.size()), 1'b1);
+    end
+    foreach (planned_black[key]) begin
+      report($sformatf("planned black line=%0d of frame=%0d was not sent", key % 4096, key / 4096), 1'b1);
+    end
+    foreach (cause_cycles[index]) begin
+      report($sformatf("no err_input for the %s at cycle %0d", cause_names[index], cause_cycles[index]), 1'b1);
     end
     if (input_pulses != expected_input_pulses) begin
       report($sformatf("err_input pulsed %0d times, expected %0d", input_pulses, expected_input_pulses), 1'b1);
