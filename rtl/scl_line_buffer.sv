@@ -216,7 +216,7 @@ module scl_line_buffer #(
     done_next = role_done;
     last_next = role_last;
 
-    if (store_done && write_claimed) begin
+    if (store_done && write_claimed && !store_start) begin
       done_next[done_role] = 1'b1;
       last_next[done_role] = done_row;
     end
@@ -242,6 +242,12 @@ module scl_line_buffer #(
       discarded_next[OUTPUT] = discarded_next[INPUT];
       done_next[OUTPUT] = done_next[INPUT];
       last_next[OUTPUT] = last_next[INPUT];
+    end
+
+    // a one-beat row starts and ends in the same cycle
+    if (store_done && claim) begin
+      done_next[taken_next] = 1'b1;
+      last_next[taken_next] = store_row;
     end
   end
 
@@ -296,7 +302,7 @@ module scl_line_buffer #(
       end
 
       // a frame that closes inside a row leaves that row unfinished
-      if (store_done && write_claimed) begin
+      if (store_done && write_claimed && !store_start) begin
         slot_complete[write_index] <= 1'b1;
         slot_writing[write_index] <= 1'b0;
         write_claimed <= 1'b0;
@@ -309,10 +315,10 @@ module scl_line_buffer #(
       if (claim) begin
         slot_valid[free_index] <= 1'b1;
         slot_owner[free_index] <= taken_next;
-        slot_complete[free_index] <= 1'b0;
-        slot_writing[free_index] <= 1'b1;
+        slot_complete[free_index] <= store_done;
+        slot_writing[free_index] <= !store_done;
         write_index <= free_index;
-        write_claimed <= 1'b1;
+        write_claimed <= !store_done;
       end
 
       slot_free <= !(&slot_valid) || drop;
