@@ -11,3 +11,9 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) $(MACRO_LIBS_SLOW) tools/synth.tcl fl
 	$(SYNTH_TOOL) tools/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	grep -E 'FLOW-04[06]' $(LOGS)/synth.log
 	@cat $(REPORTS)/synth_count.txt
+
+# laypnr's tree builder spends skew on timing unless its own -max_skew bounds it
+CTS_TOOL_ARGS := -max_skew 0.15
+
+# laypnr's router stops with violations left once its own time limit has passed
+DRT_TOOL_ARGS := -droute_time_limit 5400

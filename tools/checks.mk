@@ -1,0 +1,14 @@
+# four-state reset check: poppy runs tb/xcheck_tb.sv from an all-X start
+SIM_TOOL    := poppy
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK      := $(BUILD)/xcheck
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(XCHECK)
+	$(SIM_TOOL) sim --top xcheck_tb --timescale 1ns/1ps +define+FUNCTIONAL --threads $(THREADS) --seed 1 \
+	  $(RTL_FILES) $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  tb/models/*.v -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v tb/xcheck_tb.sv \
+	  > $(XCHECK)/xcheck.log 2>&1; status=$$?; tail -n 4 $(XCHECK)/xcheck.log; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK)/xcheck.log
