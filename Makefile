@@ -10,9 +10,12 @@ LOGS       := $(BUILD)/logs
 
 include flow/config.mk
 include tools/tools.mk
+include tools/checks.mk
+include tools/eqcheck.mk
 
 export DESIGN DIRECTIONS BUILD THREADS RTL_FILES REPORTS
 export TECH_LEF SC_LEF LIB_SLOW LIB_FAST MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_RULES
+export FILL_CELLS
 export SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR CLOCK_GATE_CELL SCAN_CELLS SYNTH_DONT_USE LAYOUT_DONT_USE
 export UTILIZATION ASPECT CORE_MARGIN CHANNEL PAIR_GAP PIN_HALO RING_CORE_WIDTH BAND_HEIGHT
 export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
@@ -20,10 +23,10 @@ export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
 export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PICTURE_RESOLUTION
 export CTS_CLUSTER_SIZE CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW
-export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN
+export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
 .PHONY: all synth floorplan scan pdn global stitch place picture check early ci-flow run clean
-.PHONY: cts grt
+.PHONY: cts grt route finish views gds lef liberty route-picture congestion-picture ci-route
 all: place check picture
 
 $(LOGS) $(REPORTS):
@@ -72,6 +75,82 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/clock_repo
 grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl
 	$(call layout,5_1_grt,flow/global_route.tcl)
+
+# detailed route, antennas, timing on extracted wires
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl
+	$(call layout,5_2_route,flow/detail_route.tcl)
+
+$(BUILD)/5_2_route.v $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
+
+# filler cells, final database, DEF, netlist and parasitics
+finish: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl
+	$(call layout,6_final,flow/finish.tcl)
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+PYTHON_EXE ?= python3
+views: gds lef liberty $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+
+$(HANDOFF):
+	mkdir -p $@
+
+gds: $(HANDOFF)/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.odb flow/merge_gds.py | $(HANDOFF)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --map $(GDS_LAYER_MAP) --top $(DESIGN) --out $@ \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	  > $(LOGS)/merge_gds.log 2>&1 || (tail -5 $(LOGS)/merge_gds.log; rm -f $@; exit 1)
+	tail -1 $(LOGS)/merge_gds.log
+
+lef: $(HANDOFF)/$(DESIGN).lef
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/abstract.tcl | $(HANDOFF)
+	ABSTRACT_OUTPUT=$@ $(call layout,abstract,flow/abstract.tcl)
+
+# one timing view for each corner, each in a session of its own, from constraints without the
+# input drivers
+liberty: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+$(HANDOFF)/views.sdc: $(SDC_FUNC) | $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+$(HANDOFF)/$(DESIGN)_slow.lib: VIEW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+$(HANDOFF)/$(DESIGN)_typ.lib: VIEW_LIBS = $(LIB_TYP) $(MACRO_LIBS_TYP)
+$(HANDOFF)/$(DESIGN)_fast.lib: VIEW_LIBS = $(LIB_FAST) $(MACRO_LIBS_FAST)
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/views.sdc $(MACRO_LIBS_TYP) flow/views.tcl
+	VIEW_CORNER=$* VIEW_LIB="$(firstword $(VIEW_LIBS))" VIEW_MACRO_LIBS="$(wordlist 2,99,$(VIEW_LIBS))" \
+	  VIEW_SDC=$(HANDOFF)/views.sdc VIEW_OUTPUT=$@ $(call layout,views_$*,flow/views.tcl)
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.odb | $(HANDOFF)
+	cp $(BUILD)/6_final.v $@
+$(HANDOFF)/$(DESIGN).spef: $(BUILD)/6_final.odb | $(HANDOFF)
+	cp $(BUILD)/6_final.spef $@
+
+# constraints of each mode as the final layout resolves them, the port budgets against its mean
+# clock arrival
+$(HANDOFF)/$(DESIGN)_func.sdc: MODE_SDC = $(SDC_FUNC)
+$(HANDOFF)/$(DESIGN)_shift.sdc: MODE_SDC = $(SDC_SHIFT)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/mode_timing.tcl | $(HANDOFF)
+	MODE=$* MODE_DB=$(BUILD)/6_final.odb MODE_SPEF=$(BUILD)/6_final.spef MODE_SDC=$(MODE_SDC) \
+	  MODE_REPORT=$(REPORTS)/final_$*_timing.txt MODE_SDC_OUTPUT=$@ $(call layout,final_$*,flow/mode_timing.tcl)
+
+# timing of each mode on the routed database, in sessions of their own
+$(REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)
+$(REPORTS)/route_shift_timing.txt: MODE_SDC = $(SDC_SHIFT)
+$(REPORTS)/route_%_timing.txt: $(BUILD)/5_2_route.odb flow/mode_timing.tcl
+	MODE=$* MODE_DB=$(BUILD)/5_2_route.odb MODE_SPEF=$(BUILD)/5_2_route.spef MODE_SDC=$(MODE_SDC) \
+	  MODE_REPORT=$@ $(call layout,route_$*,flow/mode_timing.tcl)
+
+# placement through detailed routing, then the router, net and slack checks and equivalence
+ci-route: $(BUILD)/5_2_route.odb $(REPORTS)/route_func_timing.txt $(REPORTS)/route_shift_timing.txt
+	tclsh flow/check_route.tcl $(REPORTS) signoff/pending
+	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/5_2_route.v
+
+# pictures of the routed layout and of the global route's congestion
+route-picture: $(REPORTS)/route.png
+$(REPORTS)/route.png: $(BUILD)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -5 $(LOGS)/route_picture.log; exit 1)
 
 # layout picture from the placed DEF
 picture: $(REPORTS)/place.png

@@ -4,6 +4,7 @@ TECH_LEF     := $(PLATFORM)/lef/sg13g2_tech.lef
 SC_LEF       := $(PLATFORM)/lef/sg13g2_stdcell.lef
 LIB_SLOW     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_FAST     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_TYP      := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACROS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
 
@@ -15,8 +16,10 @@ MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m)_slow_1p08V_125C.lib
 
 # the kit has no fast_1p32V_m40C view of its SRAMs, so the fast corner takes the m55C one
 MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m)_fast_1p32V_m55C.lib)
+MACRO_LIBS_TYP := $(foreach m,$(MACROS),$(MACRO_VIEWS)/$(m)_typ_1p20V_25C.lib)
 
 RC_RULES     := $(PLATFORM)/setRC.tcl
+RCX_RULES    := $(PLATFORM)/rcx_patterns.rules
 
 # constraints
 SDC_FUNC     := flow/constraints/func.sdc
@@ -62,3 +65,33 @@ CAPTURE_DEPTH := 11.34
 
 # picture, microns per pixel
 PICTURE_RESOLUTION := 2
+
+# clock tree
+# The kit's Liberty limits every fanout to 8, clock nets included.
+CTS_CLUSTER_SIZE := 8
+CLOCK_MAX_FANOUT := 8
+CLOCK_LEAF_BUFFER := sg13g2_buf_2
+MACRO_CLOCK_BUFFER := sg13g2_buf_4
+MACRO_CLOCK_LEAD := 0.5
+MACRO_CLOCK_LEAD_MIN := 0.4
+MACRO_CLOCK_LEAD_MAX := 0.6
+MACRO_CLOCK_SLEW := 0.15
+
+# hold margin after the tree, which the SRAMs' data and address inputs need
+HOLD_MARGIN  := 0.1
+
+# global route, capacity left out on each signal layer
+GRT_ADJUSTMENTS := Metal2:0.45 Metal3:0.25 Metal4:0.1 Metal5:0.05
+
+# antenna repair, with a margin below the kit's ratios
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 30
+
+# detailed route, rounds of antenna repair after it
+ANTENNA_ROUNDS := 3
+
+# fill and hand-off views
+FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+GDS_FILES    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATFORM)/gds/$(m).gds)
+GDS_LAYER_MAP := $(PLATFORM)/sg13g2.map
+VIEW_CORNERS := slow typ fast

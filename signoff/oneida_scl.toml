@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/oneida_scl/synth.v"
-def = "build/oneida_scl/3_place.def"
+def = "build/oneida_scl/6_final.def"
+gds = "build/oneida_scl/handoff/oneida_scl.gds"
 
 [[mode]]
 name = "func"
@@ -93,6 +94,18 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched into c
 [power]
 mode = "func"
 sources.VDD = [
+  ["TopMetal1", 2571.66, 60.48],
+  ["TopMetal1", 2571.66, 211.68],
+  ["TopMetal1", 2571.66, 362.88],
+  ["TopMetal1", 2571.66, 514.08],
+  ["TopMetal1", 2571.66, 665.28],
+  ["TopMetal1", 2571.66, 816.48],
+  ["TopMetal1", 2571.66, 967.68],
+  ["TopMetal1", 2571.66, 1118.88],
+  ["TopMetal1", 2571.66, 1270.08],
+  ["TopMetal1", 2571.66, 1421.28],
+  ["TopMetal1", 2571.66, 1572.48],
+  ["TopMetal1", 2571.66, 1723.68],
   ["TopMetal1", 2496.06, 60.48],
   ["TopMetal1", 2496.06, 211.68],
   ["TopMetal1", 2496.06, 362.88],
@@ -104,6 +117,7 @@ sources.VDD = [
   ["TopMetal1", 2496.06, 1270.08],
   ["TopMetal1", 2496.06, 1421.28],
   ["TopMetal1", 2496.06, 1572.48],
+  ["TopMetal1", 2496.06, 1723.68],
   ["TopMetal1", 2420.46, 60.48],
   ["TopMetal1", 2420.46, 211.68],
   ["TopMetal1", 2420.46, 362.88],
@@ -115,6 +129,7 @@ sources.VDD = [
   ["TopMetal1", 2420.46, 1270.08],
   ["TopMetal1", 2420.46, 1421.28],
   ["TopMetal1", 2420.46, 1572.48],
+  ["TopMetal1", 2420.46, 1723.68],
   ["TopMetal1", 2344.86, 60.48],
   ["TopMetal1", 2344.86, 211.68],
   ["TopMetal1", 2344.86, 362.88],
@@ -126,6 +141,7 @@ sources.VDD = [
   ["TopMetal1", 2344.86, 1270.08],
   ["TopMetal1", 2344.86, 1421.28],
   ["TopMetal1", 2344.86, 1572.48],
+  ["TopMetal1", 2344.86, 1723.68],
   ["TopMetal1", 2269.26, 60.48],
   ["TopMetal1", 2269.26, 211.68],
   ["TopMetal1", 2269.26, 362.88],
@@ -137,6 +153,7 @@ sources.VDD = [
   ["TopMetal1", 2269.26, 1270.08],
   ["TopMetal1", 2269.26, 1421.28],
   ["TopMetal1", 2269.26, 1572.48],
+  ["TopMetal1", 2269.26, 1723.68],
   ["TopMetal1", 2193.66, 60.48],
   ["TopMetal1", 2193.66, 211.68],
   ["TopMetal1", 2193.66, 362.88],
@@ -148,6 +165,7 @@ sources.VDD = [
   ["TopMetal1", 2193.66, 1270.08],
   ["TopMetal1", 2193.66, 1421.28],
   ["TopMetal1", 2193.66, 1572.48],
+  ["TopMetal1", 2193.66, 1723.68],
   ["TopMetal1", 2118.06, 60.48],
   ["TopMetal1", 2118.06, 211.68],
   ["TopMetal1", 2118.06, 362.88],
@@ -159,6 +177,7 @@ sources.VDD = [
   ["TopMetal1", 2118.06, 1270.08],
   ["TopMetal1", 2118.06, 1421.28],
   ["TopMetal1", 2118.06, 1572.48],
+  ["TopMetal1", 2118.06, 1723.68],
   ["TopMetal1", 2042.46, 60.48],
   ["TopMetal1", 2042.46, 211.68],
   ["TopMetal1", 2042.46, 362.88],
@@ -170,6 +189,7 @@ sources.VDD = [
   ["TopMetal1", 2042.46, 1270.08],
   ["TopMetal1", 2042.46, 1421.28],
   ["TopMetal1", 2042.46, 1572.48],
+  ["TopMetal1", 2042.46, 1723.68],
   ["TopMetal1", 1966.86, 60.48],
   ["TopMetal1", 1966.86, 211.68],
   ["TopMetal1", 1966.86, 362.88],
@@ -181,6 +201,7 @@ sources.VDD = [
   ["TopMetal1", 1966.86, 1270.08],
   ["TopMetal1", 1966.86, 1421.28],
   ["TopMetal1", 1966.86, 1572.48],
+  ["TopMetal1", 1966.86, 1723.68],
   ["TopMetal1", 1891.26, 60.48],
   ["TopMetal1", 1891.26, 211.68],
   ["TopMetal1", 1891.26, 362.88],
@@ -192,6 +213,7 @@ sources.VDD = [
   ["TopMetal1", 1891.26, 1270.08],
   ["TopMetal1", 1891.26, 1421.28],
   ["TopMetal1", 1891.26, 1572.48],
+  ["TopMetal1", 1891.26, 1723.68],
   ["TopMetal1", 1815.66, 60.48],
   ["TopMetal1", 1815.66, 211.68],
   ["TopMetal1", 1815.66, 362.88],
@@ -203,6 +225,7 @@ sources.VDD = [
   ["TopMetal1", 1815.66, 1270.08],
   ["TopMetal1", 1815.66, 1421.28],
   ["TopMetal1", 1815.66, 1572.48],
+  ["TopMetal1", 1815.66, 1723.68],
   ["TopMetal1", 1740.06, 60.48],
   ["TopMetal1", 1740.06, 211.68],
   ["TopMetal1", 1740.06, 362.88],
@@ -214,6 +237,7 @@ sources.VDD = [
   ["TopMetal1", 1740.06, 1270.08],
   ["TopMetal1", 1740.06, 1421.28],
   ["TopMetal1", 1740.06, 1572.48],
+  ["TopMetal1", 1740.06, 1723.68],
   ["TopMetal1", 1664.46, 60.48],
   ["TopMetal1", 1664.46, 211.68],
   ["TopMetal1", 1664.46, 362.88],
@@ -225,6 +249,7 @@ sources.VDD = [
   ["TopMetal1", 1664.46, 1270.08],
   ["TopMetal1", 1664.46, 1421.28],
   ["TopMetal1", 1664.46, 1572.48],
+  ["TopMetal1", 1664.46, 1723.68],
   ["TopMetal1", 1588.86, 60.48],
   ["TopMetal1", 1588.86, 211.68],
   ["TopMetal1", 1588.86, 362.88],
@@ -236,6 +261,7 @@ sources.VDD = [
   ["TopMetal1", 1588.86, 1270.08],
   ["TopMetal1", 1588.86, 1421.28],
   ["TopMetal1", 1588.86, 1572.48],
+  ["TopMetal1", 1588.86, 1723.68],
   ["TopMetal1", 1513.26, 60.48],
   ["TopMetal1", 1513.26, 211.68],
   ["TopMetal1", 1513.26, 362.88],
@@ -247,6 +273,7 @@ sources.VDD = [
   ["TopMetal1", 1513.26, 1270.08],
   ["TopMetal1", 1513.26, 1421.28],
   ["TopMetal1", 1513.26, 1572.48],
+  ["TopMetal1", 1513.26, 1723.68],
   ["TopMetal1", 1437.66, 60.48],
   ["TopMetal1", 1437.66, 211.68],
   ["TopMetal1", 1437.66, 362.88],
@@ -258,6 +285,7 @@ sources.VDD = [
   ["TopMetal1", 1437.66, 1270.08],
   ["TopMetal1", 1437.66, 1421.28],
   ["TopMetal1", 1437.66, 1572.48],
+  ["TopMetal1", 1437.66, 1723.68],
   ["TopMetal1", 1362.06, 60.48],
   ["TopMetal1", 1362.06, 211.68],
   ["TopMetal1", 1362.06, 362.88],
@@ -269,6 +297,7 @@ sources.VDD = [
   ["TopMetal1", 1362.06, 1270.08],
   ["TopMetal1", 1362.06, 1421.28],
   ["TopMetal1", 1362.06, 1572.48],
+  ["TopMetal1", 1362.06, 1723.68],
   ["TopMetal1", 1286.46, 60.48],
   ["TopMetal1", 1286.46, 211.68],
   ["TopMetal1", 1286.46, 362.88],
@@ -280,6 +309,7 @@ sources.VDD = [
   ["TopMetal1", 1286.46, 1270.08],
   ["TopMetal1", 1286.46, 1421.28],
   ["TopMetal1", 1286.46, 1572.48],
+  ["TopMetal1", 1286.46, 1723.68],
   ["TopMetal1", 1210.86, 60.48],
   ["TopMetal1", 1210.86, 211.68],
   ["TopMetal1", 1210.86, 362.88],
@@ -291,6 +321,7 @@ sources.VDD = [
   ["TopMetal1", 1210.86, 1270.08],
   ["TopMetal1", 1210.86, 1421.28],
   ["TopMetal1", 1210.86, 1572.48],
+  ["TopMetal1", 1210.86, 1723.68],
   ["TopMetal1", 1135.26, 60.48],
   ["TopMetal1", 1135.26, 211.68],
   ["TopMetal1", 1135.26, 362.88],
@@ -302,6 +333,7 @@ sources.VDD = [
   ["TopMetal1", 1135.26, 1270.08],
   ["TopMetal1", 1135.26, 1421.28],
   ["TopMetal1", 1135.26, 1572.48],
+  ["TopMetal1", 1135.26, 1723.68],
   ["TopMetal1", 1059.66, 60.48],
   ["TopMetal1", 1059.66, 211.68],
   ["TopMetal1", 1059.66, 362.88],
@@ -313,6 +345,7 @@ sources.VDD = [
   ["TopMetal1", 1059.66, 1270.08],
   ["TopMetal1", 1059.66, 1421.28],
   ["TopMetal1", 1059.66, 1572.48],
+  ["TopMetal1", 1059.66, 1723.68],
   ["TopMetal1", 984.06, 60.48],
   ["TopMetal1", 984.06, 211.68],
   ["TopMetal1", 984.06, 362.88],
@@ -324,6 +357,7 @@ sources.VDD = [
   ["TopMetal1", 984.06, 1270.08],
   ["TopMetal1", 984.06, 1421.28],
   ["TopMetal1", 984.06, 1572.48],
+  ["TopMetal1", 984.06, 1723.68],
   ["TopMetal1", 908.46, 60.48],
   ["TopMetal1", 908.46, 211.68],
   ["TopMetal1", 908.46, 362.88],
@@ -335,6 +369,7 @@ sources.VDD = [
   ["TopMetal1", 908.46, 1270.08],
   ["TopMetal1", 908.46, 1421.28],
   ["TopMetal1", 908.46, 1572.48],
+  ["TopMetal1", 908.46, 1723.68],
   ["TopMetal1", 832.86, 60.48],
   ["TopMetal1", 832.86, 211.68],
   ["TopMetal1", 832.86, 362.88],
@@ -346,6 +381,7 @@ sources.VDD = [
   ["TopMetal1", 832.86, 1270.08],
   ["TopMetal1", 832.86, 1421.28],
   ["TopMetal1", 832.86, 1572.48],
+  ["TopMetal1", 832.86, 1723.68],
   ["TopMetal1", 757.26, 60.48],
   ["TopMetal1", 757.26, 211.68],
   ["TopMetal1", 757.26, 362.88],
@@ -357,6 +393,7 @@ sources.VDD = [
   ["TopMetal1", 757.26, 1270.08],
   ["TopMetal1", 757.26, 1421.28],
   ["TopMetal1", 757.26, 1572.48],
+  ["TopMetal1", 757.26, 1723.68],
   ["TopMetal1", 681.66, 60.48],
   ["TopMetal1", 681.66, 211.68],
   ["TopMetal1", 681.66, 362.88],
@@ -368,6 +405,7 @@ sources.VDD = [
   ["TopMetal1", 681.66, 1270.08],
   ["TopMetal1", 681.66, 1421.28],
   ["TopMetal1", 681.66, 1572.48],
+  ["TopMetal1", 681.66, 1723.68],
   ["TopMetal1", 606.06, 60.48],
   ["TopMetal1", 606.06, 211.68],
   ["TopMetal1", 606.06, 362.88],
@@ -379,6 +417,7 @@ sources.VDD = [
   ["TopMetal1", 606.06, 1270.08],
   ["TopMetal1", 606.06, 1421.28],
   ["TopMetal1", 606.06, 1572.48],
+  ["TopMetal1", 606.06, 1723.68],
   ["TopMetal1", 530.46, 60.48],
   ["TopMetal1", 530.46, 211.68],
   ["TopMetal1", 530.46, 362.88],
@@ -390,6 +429,7 @@ sources.VDD = [
   ["TopMetal1", 530.46, 1270.08],
   ["TopMetal1", 530.46, 1421.28],
   ["TopMetal1", 530.46, 1572.48],
+  ["TopMetal1", 530.46, 1723.68],
   ["TopMetal1", 454.86, 60.48],
   ["TopMetal1", 454.86, 211.68],
   ["TopMetal1", 454.86, 362.88],
@@ -401,6 +441,7 @@ sources.VDD = [
   ["TopMetal1", 454.86, 1270.08],
   ["TopMetal1", 454.86, 1421.28],
   ["TopMetal1", 454.86, 1572.48],
+  ["TopMetal1", 454.86, 1723.68],
   ["TopMetal1", 379.26, 60.48],
   ["TopMetal1", 379.26, 211.68],
   ["TopMetal1", 379.26, 362.88],
@@ -412,6 +453,7 @@ sources.VDD = [
   ["TopMetal1", 379.26, 1270.08],
   ["TopMetal1", 379.26, 1421.28],
   ["TopMetal1", 379.26, 1572.48],
+  ["TopMetal1", 379.26, 1723.68],
   ["TopMetal1", 303.66, 60.48],
   ["TopMetal1", 303.66, 211.68],
   ["TopMetal1", 303.66, 362.88],
@@ -423,6 +465,7 @@ sources.VDD = [
   ["TopMetal1", 303.66, 1270.08],
   ["TopMetal1", 303.66, 1421.28],
   ["TopMetal1", 303.66, 1572.48],
+  ["TopMetal1", 303.66, 1723.68],
   ["TopMetal1", 228.06, 60.48],
   ["TopMetal1", 228.06, 211.68],
   ["TopMetal1", 228.06, 362.88],
@@ -434,6 +477,7 @@ sources.VDD = [
   ["TopMetal1", 228.06, 1270.08],
   ["TopMetal1", 228.06, 1421.28],
   ["TopMetal1", 228.06, 1572.48],
+  ["TopMetal1", 228.06, 1723.68],
   ["TopMetal1", 152.46, 60.48],
   ["TopMetal1", 152.46, 211.68],
   ["TopMetal1", 152.46, 362.88],
@@ -445,6 +489,7 @@ sources.VDD = [
   ["TopMetal1", 152.46, 1270.08],
   ["TopMetal1", 152.46, 1421.28],
   ["TopMetal1", 152.46, 1572.48],
+  ["TopMetal1", 152.46, 1723.68],
   ["TopMetal1", 76.86, 60.48],
   ["TopMetal1", 76.86, 211.68],
   ["TopMetal1", 76.86, 362.88],
@@ -455,9 +500,21 @@ sources.VDD = [
   ["TopMetal1", 76.86, 1118.88],
   ["TopMetal1", 76.86, 1270.08],
   ["TopMetal1", 76.86, 1421.28],
-  ["TopMetal1", 76.86, 1572.48]
+  ["TopMetal1", 76.86, 1572.48],
+  ["TopMetal1", 76.86, 1723.68]
 ]
 sources.VSS = [
+  ["TopMetal1", 2609.46, 136.08],
+  ["TopMetal1", 2609.46, 287.28],
+  ["TopMetal1", 2609.46, 438.48],
+  ["TopMetal1", 2609.46, 589.68],
+  ["TopMetal1", 2609.46, 740.88],
+  ["TopMetal1", 2609.46, 892.08],
+  ["TopMetal1", 2609.46, 1043.28],
+  ["TopMetal1", 2609.46, 1194.48],
+  ["TopMetal1", 2609.46, 1345.68],
+  ["TopMetal1", 2609.46, 1496.88],
+  ["TopMetal1", 2609.46, 1648.08],
   ["TopMetal1", 2533.86, 136.08],
   ["TopMetal1", 2533.86, 287.28],
   ["TopMetal1", 2533.86, 438.48],

@@ -1,0 +1,88 @@
+set clock_block [ord::get_db_block]
+
+# source of a clock pin: the clock gate or port that its tree leaves, through buffers and inverters
+proc clock_source {net} {
+  if {[info exists ::clock_source_of($net)]} { return $::clock_source_of($net) }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set source [clock_source [$input getNet]] }
+      }
+    } else {
+      set source [$inst getName]
+    }
+  }
+  set ::clock_source_of($net) $source
+  return $source
+}
+
+proc clock_arrival {pin edge} {
+  get_property [get_pins $pin] arrival_${edge}_rise
+}
+
+proc clock_stats {values} {
+  set count [llength $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list $count [expr {$sum / $count}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# macros against their capture registers, late arrivals (slow corner) and early ones (fast corner)
+proc report_macro_clocks {file} {
+  set report [open $file w]
+  puts $report [format "%-40s %7s %7s %5s %7s %7s %7s %7s %7s" macro clock_l clock_e regs mean_l min_l max_l skew_l skew_e]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::clock_block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set late {}
+    set early {}
+    foreach pin [$inst getITerms] {
+      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      foreach sink [[$pin getNet] getITerms] {
+        if {[[$sink getMTerm] getName] ne "D"} continue
+        set clock_pin "[[$sink getInst] getName]/CLK"
+        lappend late [clock_arrival $clock_pin max]
+        lappend early [clock_arrival $clock_pin min]
+      }
+    }
+    set macro_late [clock_arrival $macro/A_CLK max]
+    set macro_early [clock_arrival $macro/A_CLK min]
+    lassign [clock_stats $late] count mean low high
+    lassign [clock_stats $early] count mean_early
+    set ::macro_skew($macro) [expr {$mean - $macro_late}]
+    puts $report [format "%-40s %7.3f %7.3f %5d %7.3f %7.3f %7.3f %7.3f %7.3f" $macro $macro_late $macro_early \
+      $count $mean $low $high [expr {$mean - $macro_late}] [expr {$mean_early - $macro_early}]]
+  }
+  close $report
+}
+
+# registers by unit and by the clock gate or port that feeds them
+proc report_register_clocks {file} {
+  array unset ::clock_source_of
+  array set late {}
+  foreach inst [$::clock_block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+    set pin "[$inst getName]/CLK"
+    set arrival [clock_arrival $pin max]
+    set unit [lindex [split [$inst getName] .] 0]
+    set source [clock_source [$clock getNet]]
+    lappend late(unit\ $unit) $arrival
+    lappend late(source\ $source) $arrival
+    lappend late(all) $arrival
+  }
+  set report [open $file w]
+  puts $report [format "%-60s %6s %7s %7s %7s %7s" group regs mean min max spread]
+  foreach group [lsort -dictionary [array names late]] {
+    lassign [clock_stats $late($group)] count mean low high
+    puts $report [format "%-60s %6d %7.3f %7.3f %7.3f %7.3f" $group $count $mean $low $high [expr {$high - $low}]]
+  }
+  close $report
+}
