@@ -12,3 +12,20 @@ xcheck:
 	  tb/models/*.v -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v tb/xcheck_tb.sv \
 	  > $(XCHECK)/xcheck.log 2>&1; status=$$?; tail -n 4 $(XCHECK)/xcheck.log; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK)/xcheck.log
+
+# scan shift through every chain of a netlist, from an all-X start
+SCAN_NETLIST      ?= $(BUILD)/6_final.v
+SCAN_CHAIN_LENGTH ?= 796
+SCAN_THREADS      ?= 4
+SCANCHECK         ?= $(BUILD)/scancheck
+
+.PHONY: scancheck
+scancheck:
+	test -f $(SCAN_NETLIST)
+	mkdir -p $(SCANCHECK)
+	$(SIM_TOOL) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed 1 +chain_length=$(SCAN_CHAIN_LENGTH) \
+	  $(SCAN_NETLIST) $(foreach m,$(MACROS),$(SRAM_MODELS)/$(m).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v tb/scan_shift_tb.sv \
+	  > $(SCANCHECK)/scancheck.log 2>&1; status=$$?; tail -n 20 $(SCANCHECK)/scancheck.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(SCANCHECK)/scancheck.log)" = "SCAN PASS"

@@ -1,11 +1,15 @@
 # Equivalence of a layout netlist with the RTL by eqcheck. It refuses inputs in its working folder
 # and paths through a symbolic link, so it runs in the build folder's real path with its inputs one
 # folder below. The scan outputs are taken off both sides and scan_en is held low.
+# The kit has no flip-flop with a set pin outside the scan cells, so synthesis stores each register
+# that resets to 1 as its complement. eqcheck's pairing hints then stop at a control hazard on such a
+# register, and the search finds no relation between the registers; control_rule: off lets the hints
+# serve, and leaves glitches on the clock and resets unchecked, which the timing sign-off covers.
 EQ_TOOL    := eqcheck
 EQ_NETLIST ?= $(BUILD)/6_final.v
 EQ_DIR      = $(realpath $(BUILD))/eqcheck
 EQ_LIBS     = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
-EQ_BUDGET  := 1800
+EQ_BUDGET  := 3600
 
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml tools/remove_port.py | $(LOGS)
