@@ -17,15 +17,15 @@ export DESIGN DIRECTIONS BUILD THREADS RTL_FILES REPORTS
 export TECH_LEF SC_LEF LIB_SLOW LIB_FAST MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_RULES
 export FILL_CELLS
 export SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR CLOCK_GATE_CELL SCAN_CELLS SYNTH_DONT_USE LAYOUT_DONT_USE
-export UTILIZATION ASPECT CORE_MARGIN CHANNEL PAIR_GAP PIN_HALO RING_CORE_WIDTH BAND_HEIGHT
+export UTILIZATION ASPECT CORE_SIZE CORE_MARGIN CHANNEL PAIR_GAP PIN_HALO RING_CORE_WIDTH BAND_HEIGHT
 export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
 export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PICTURE_RESOLUTION
-export CTS_CLUSTER_SIZE CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW
+export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_TOLERANCE
 export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
-.PHONY: all synth floorplan scan pdn global stitch place picture check early ci-flow run clean
+.PHONY: all synth floorplan scan pdn global stitch place picture check early ci ci-flow signoff run clean
 .PHONY: cts grt route finish views gds lef liberty route-picture congestion-picture ci-route
 all: place check picture
 
@@ -146,11 +146,17 @@ ci-route: $(BUILD)/5_2_route.odb $(REPORTS)/route_func_timing.txt $(REPORTS)/rou
 	tclsh flow/check_route.tcl $(REPORTS) signoff/pending
 	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/5_2_route.v
 
-# pictures of the routed layout and of the global route's congestion
+# pictures of the routed layout and of the global route's use of the tracks
 route-picture: $(REPORTS)/route.png
 $(REPORTS)/route.png: $(BUILD)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || (tail -5 $(LOGS)/route_picture.log; exit 1)
+
+congestion-picture: $(REPORTS)/congestion.png
+$(REPORTS)/congestion.png: $(BUILD)/5_1_grt.odb flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py --def $(BUILD)/5_1_grt.def --guides $(BUILD)/5_1_grt.guide \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) $(foreach pitch,$(TRACK_PITCHES),--pitch $(pitch)) \
+	  $(foreach share,$(GRT_ADJUSTMENTS),--reserve $(share)) --out $@
 
 # layout picture from the placed DEF
 picture: $(REPORTS)/place.png
@@ -176,6 +182,27 @@ ci-flow: place
 	@test ! -s $(REPORTS)/place_unconstrained.txt || (cat $(REPORTS)/place_unconstrained.txt; exit 1)
 	$(MAKE) check
 	$(MAKE) early
+
+# continuous integration: the bench with mutants, the flow through detailed routing with its
+# checks and equivalence, the four-state reset check and the scan shift through every chain
+ci: | $(LOGS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_ci > $(LOGS)/signoff_ci.log 2>&1; \
+	  status=$$?; tail -12 $(LOGS)/signoff_ci.log; exit $$status
+	$(MAKE) ci-flow
+	$(MAKE) ci-route
+	$(MAKE) xcheck
+	$(MAKE) scancheck SCAN_NETLIST=$(BUILD)/5_2_route.v
+
+# every stage from an empty build folder to GDS and the hand-off views, the full sign-off run
+# and the project's own checks
+signoff: | $(LOGS)
+	rm -rf $(BUILD)
+	$(MAKE) finish views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
+	$(MAKE) check
+	$(MAKE) xcheck
+	$(MAKE) scancheck
 
 # a script of one's own in a layout session with the flow's settings (make run SCRIPT=file.tcl)
 run: | $(LOGS) $(REPORTS)

@@ -154,6 +154,196 @@ The chains differ in length by at most one flip-flop. No chain ends on the first
 synchronizer. The SRAMs are not on the chains. ``scan_en`` reaches about 11,900 pins and gets its
 buffer tree from the design repair after placement, which sees the pin free of case analysis.
 
+``make scancheck`` simulates the routed netlist in shift mode (``scan_mode`` and ``scan_en`` high,
+``vrst_n`` released, ``vclk`` at 50 MHz) from an all-X start, with the cells' functional models and
+no delays. Every ``scan_in`` pin receives a different pseudo-random pattern for the chain length
+plus 256 cycles. The check passes when each ``scan_out`` pin repeats the pattern of the ``scan_in``
+pin with the same index, and of no other pin, 796 cycles later, and is never unknown once its chain
+is flushed. This shows that all 16 chains are connected in the final netlist, each between its
+own pins and with the flip-flop count of the stitching report, and that every flip-flop on them is
+clocked and out of reset in shift mode. The timing of the shift paths is not simulated, and is
+checked in the ``shift`` mode (see Constraints).
+
+Clock tree
+----------
+
+``vclk`` reaches 12,700 register clock pins, 31 clock gates and the clock pins of the twelve
+SRAMs. The registers' tree is built first, with the SRAMs taken off the clock, and each SRAM is
+then hung on that tree ahead of its capture registers. Every net of the tree drives at most eight
+pins, since the kit's Liberty limits every fanout to 8, clock nets included.
+
+Registers
+~~~~~~~~~
+
+The tree builder is given clusters of eight sinks and a skew bound of 0.15 ns, and only the
+root net of the tree gets the wider spacing of a non-default rule, which on the upper levels took
+the last free Metal2 track beside an SRAM corner in the global route. Without the bound
+it trades skew for slack on its own: it clocked registers from 1.18 to 2.02 ns and the SRAMs
+anywhere from 0 to 0.83 ns ahead of their capture registers. With it, the tree has 11 to 15
+levels of buffers and inverters, a latency of about 1.9 ns at the slow corner and a skew of about
+0.1 ns. The clock gates sit about 1.2 ns up the tree, as their enables need. A clock net with
+registers that is driven by a gate rather than by a cell of the tree gets a buffer, because
+sign-off wants a built tree on every clock, and the tree builder can leave a gate with ten
+registers or fewer without one. At this size each gate got its own tree, so the step adds
+nothing.
+
+SRAMs
+~~~~~
+
+Each SRAM's read data is captured by scan flip-flops at its pins (see Macros). The kernel tables
+read in 5.32 ns at the slow corner, 5.59 ns with the 5% derate, and the capture flip-flop needs
+about 0.30 ns of setup, against 6.17 ns less 0.185 ns of uncertainty. That leaves 0.10 ns with
+the SRAM and its registers clocked together, and 0.21 ns for the line slots. The SRAM clocks
+therefore lead their capture registers by a planned skew of 0.5 ns, within 0.4 to 0.6 ns, which
+gives the kernel read 0.5 to 0.7 ns of slack before wires.
+
+After the registers' tree is built, the flow walks up the tree from the capture registers of each
+SRAM and lists the nets that carry the clock in the registers' polarity and drive fewer than
+eight pins. An sg13g2_buf_8 beside the sink of one of these nets that lies nearest the SRAM's
+clock pin drives that pin, starting with the net whose arrival, with the buffer's delay, comes
+nearest 0.5 ns ahead of the registers' mean arrival. Where one buffer leads too far, a second one
+at the pin is tried. The buffer sits beside the tree net's own sink, so that a tree net shared by
+two SRAMs gets only a short stub for each. A choice that leaves the SRAM's clock pin with a slew
+above 0.15 ns at the slow corner is passed over. The first choice that gives a lead within
+0.03 ns of 0.5 ns is kept, or else the best within 0.4 to 0.6 ns. Since an SRAM hung later can
+move the arrival on a shared net, the leads are measured again once all twelve are hung, and an
+SRAM that has drifted by 0.03 ns or more is hung anew, for up to three rounds. The stage stops if
+any lead ends outside 0.4 to 0.6 ns. The buffers and their nets are then marked dont_touch, so
+that later repairs keep the skew.
+
+The early SRAM clock takes the same time from the setup of the SRAMs' own inputs (address, data
+and write enable), which had about 5 ns to spare, and adds it to their hold. The SRAMs' data
+inputs need 0.86 ns of hold at the slow corner, and were the worst hold paths of the placed
+design.
+
+Repair
+~~~~~~
+
+Once the tree is built the constraints are read again, so that the port budgets count from the
+registers' mean clock arrival (see Constraints). Setup is then repaired at the slow corner, and
+hold at both corners with a margin of 0.1 ns, which the SRAMs' data and address inputs need. The
+same repairs run again on the global routes.
+
+``scan_en`` gets its buffer tree from the design repair after placement. The clock tree stage
+traces it and stops if any of its nets drives more than eight pins.
+
+Clock reports
+~~~~~~~~~~~~~
+
+``flow/clock_report.tcl`` reports the clock arrival at each SRAM and at its capture registers,
+with the lead between them, at the slow corner (late) and the fast corner (early). It also
+reports the latency and spread of the registers of each unit and behind each clock gate, because
+sign-off judges the skew of the registers on port paths only. The clock tree stage writes, for
+each SRAM, the worst read path from its clock pin to its capture registers at the slow corner
+with the derates (``cts_macro_paths.txt``).
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, as above. The global route cuts the capacity of each layer by
+the share in the table, to leave room for the cell pins' access and for detailed routing. Metal2
+and Metal3 carry the pin access and most short nets and are cut most, which moves long nets up.
+The shares are the largest that left no gcell edge over its reduced capacity. Use averages a
+quarter of each layer. The tightest spots lie in the steering network at the centre of the luma
+half and at the corners of the SRAMs' pin edges, where their tie cells and hold buffers stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity left out
+   * - Metal2
+     - 45%
+   * - Metal3
+     - 25%
+   * - Metal4
+     - 10%
+   * - Metal5
+     - 5%
+
+A first global route gives the wires by which design rules, setup and hold (with the 0.1 ns
+margin) are repaired. The global route is then made again from the start, because an incremental
+route of the repaired nets left a track of overflow at an SRAM corner. The stage fails on any
+overflow in that final route, so that detailed routing starts only from a route without one.
+Antennas are then repaired on the global routes with sg13g2_antennanp diodes and a margin of 30%
+below the kit's ratios.
+
+``make congestion-picture`` draws the global route's use of the tracks from its guides
+(``congestion.png``): each gcell is coloured by the most that any signal layer's guides take of
+the tracks left after the cut, from blue (none) through green and yellow to red (all of them).
+It is drawn by the project's own script, since the layout tool draws no pictures, and the counts
+of guides only approach the router's own demand.
+
+Detailed routing is followed by up to three rounds of antenna repair and routing. The stage
+counts the router's violations, the signal nets without wire and the antenna violations left,
+and writes the database and the netlist before extraction, which drops the router's patches.
+Timing after routing is taken on parasitics extracted with the kit's rules, in a session of its
+own for each mode, as sign-off takes it.
+
+Fill and views
+~~~~~~~~~~~~~~
+
+The rows are closed with filler cells only (sg13g2_fill_1 to sg13g2_fill_8). The kit's decap
+cells break rule M1.b of its deck. The finish stage writes the final database, DEF, netlist
+(without fillers) and SPEF, and the hand-off views are made from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``handoff/``
+     - Made by
+   * - layout
+     - ``oneida_scl.gds``
+     - the final DEF merged with the kit's cell and SRAM layouts in KLayout
+   * - abstract
+     - ``oneida_scl.lef``
+     - ``write_abstract_lef``
+   * - timing, one for each corner
+     - ``oneida_scl_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, one corner in each session
+   * - netlist
+     - ``oneida_scl.v``
+     - the final netlist
+   * - parasitics
+     - ``oneida_scl.spef``
+     - extraction of the final database
+   * - constraints
+     - ``oneida_scl_func.sdc``, ``oneida_scl_shift.sdc``
+     - the constraints of each mode as read on the final layout
+
+Each timing view is written in a session that loads only its own corner, since with several
+corners loaded a view takes the clock-to-output times of another. Its constraints leave out the
+input drivers, which name cells of the slow library and would be counted into every arc. The
+merge fails if a cell that the design places comes without a layout.
+
+Routing check
+~~~~~~~~~~~~~
+
+``make ci-route`` runs the flow through detailed routing, times both modes on the extracted
+routes, and holds the result to these targets, each under a key of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Target
+   * - ``route_drc``
+     - no violation left by the router
+   * - ``route_unrouted``
+     - no signal net without wire
+   * - ``route_antennas``
+     - no antenna violation
+   * - ``route_setup_MODE_CORNER``
+     - no negative setup slack, for ``func`` and ``shift`` at ``slow`` and ``fast``
+   * - ``route_hold_MODE_CORNER``
+     - no negative hold slack, likewise
+
+A miss whose key stands at the start of a line of ``signoff/pending`` is reported as open and
+does not fail the check. A listed key that no longer misses fails it, so that the list is kept
+current. The target then proves the routed netlist equal to the RTL (see the README in the
+tools folder).
+
 Constraints
 -----------
 

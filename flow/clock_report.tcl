@@ -86,3 +86,24 @@ proc report_register_clocks {file} {
   }
   close $report
 }
+
+# worst read path of each SRAM at the slow corner, from its clock pin to its capture registers
+proc report_macro_paths {file} {
+  set report [open $file w]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::clock_block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set targets {}
+    foreach pin [$inst getITerms] {
+      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      foreach sink [[$pin getNet] getITerms] {
+        if {[[$sink getMTerm] getName] eq "D"} { lappend targets "[[$sink getInst] getName]/D" }
+      }
+    }
+    with_output_to_variable text { report_checks -path_delay max -corner slow -from [get_pins $macro/A_CLK] -to [get_pins $targets] -format full_clock -digits 3 }
+    regexp {(-?[0-9.]+)\s+slack} $text -> slack
+    puts $report [format "%s lead %.3f ns, read slack %s ns" $macro $::macro_skew($macro) $slack]
+    puts $report $text
+  }
+  close $report
+}

@@ -37,6 +37,8 @@ LAYOUT_DONT_USE := sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 # floorplan
 UTILIZATION  := 0.56
 ASPECT       := 1.5
+# core outline frozen with the RTL (width and height in um); empty sizes the core from the netlist
+CORE_SIZE    := 2603.52 1735.02
 CORE_MARGIN  := 20
 CHANNEL      := 40
 PAIR_GAP     := 3.78
@@ -66,16 +68,21 @@ CAPTURE_DEPTH := 11.34
 # picture, microns per pixel
 PICTURE_RESOLUTION := 2
 
+# track pitches of the signal layers, for the map of the global route's track use
+TRACK_PITCHES := Metal2:0.48 Metal3:0.42 Metal4:0.48 Metal5:0.42
+
 # clock tree
 # The kit's Liberty limits every fanout to 8, clock nets included.
 CTS_CLUSTER_SIZE := 8
 CLOCK_MAX_FANOUT := 8
+CTS_NDR      := root_only
 CLOCK_LEAF_BUFFER := sg13g2_buf_2
-MACRO_CLOCK_BUFFER := sg13g2_buf_4
+MACRO_CLOCK_BUFFER := sg13g2_buf_8
 MACRO_CLOCK_LEAD := 0.5
 MACRO_CLOCK_LEAD_MIN := 0.4
 MACRO_CLOCK_LEAD_MAX := 0.6
 MACRO_CLOCK_SLEW := 0.15
+MACRO_CLOCK_TOLERANCE := 0.03
 
 # hold margin after the tree, which the SRAMs' data and address inputs need
 HOLD_MARGIN  := 0.1

@@ -60,3 +60,4 @@ report_corners route $reports/route_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
 source flow/clock_report.tcl
 report_macro_clocks $reports/route_macro_clocks.txt
+report_macro_paths $reports/route_macro_paths.txt

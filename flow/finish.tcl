@@ -28,4 +28,5 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $rep
 report_design_area > $reports/final_area.txt
 source flow/clock_report.tcl
 report_macro_clocks $reports/final_macro_clocks.txt
+report_macro_paths $reports/final_macro_paths.txt
 report_register_clocks $reports/final_register_clocks.txt

@@ -27,6 +27,11 @@ set row_height [um [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
 set core_width [expr {round(sqrt($core_area * $::env(ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {round(sqrt($core_area / $::env(ASPECT)) / $row_height) * $row_height}]
+
+# the outline frozen with the RTL overrides the one the netlist gives
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_left $margin_x
@@ -38,8 +43,9 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 
 set ring_case [expr {$core_width >= $::env(RING_CORE_WIDTH)}]
-set summary [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %s" \
-  $cell_area $macro_area $core_width $core_height [expr {$ring_case ? "ring" : "inner pairs"}]]
+set summary [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f, %s" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$ring_case ? "ring" : "inner pairs"}]]
 puts $summary
 
 # tracks on the cells' grid

@@ -82,6 +82,13 @@ load_ff = 50
 name = ["*.u_macro/A_DOUT*"]
 reason = "the SRAM view's A_DOUT limit of 6.4e-14 pF is 64 fF written in farads, and no load meets it"
 
+# the only asynchronous input: the reset is asserted at once and released through two stages
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_reset_sync.stages"]
+reason = "vrst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
 # scan multiplexers and chains are added in layout, compared with scan_en low
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,171 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  parameter int CHAIN_LENGTH = 796;
+  parameter int MARGIN = 256;
+
+  localparam real PERIOD_NS = 20.0;
+  localparam int CHAINS = 16;
+  localparam int MIN_OVERLAP = 64;
+
+  logic        vclk = 1'b0;
+  logic        vrst_n = 1'b1;
+  logic [31:0] s_axis_tdata = '0;
+  logic [1:0]  s_axis_tuser = '0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [15:0] m_axis_tdata;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        vtg_line_start = 1'b0;
+  logic        err_underrun;
+  logic        err_strobe;
+  logic        err_input;
+  logic        scan_en = 1'b1;
+  logic        scan_mode = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  oneida_scl dut (
+    .vclk           (vclk),
+    .vrst_n         (vrst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .vtg_line_start (vtg_line_start),
+    .err_underrun   (err_underrun),
+    .err_strobe     (err_strobe),
+    .err_input      (err_input),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  always #(PERIOD_NS / 2.0) vclk = ~vclk;
+
+  int chain_length;
+  int cycles;
+  logic [CHAINS-1:0] sent [];
+  logic [CHAINS-1:0] seen [];
+  logic [31:0] state [CHAINS];
+
+  // xorshift32, one stream a chain
+  function automatic logic [31:0] step(logic [31:0] value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  // true when scan_out[chain] repeats scan_in[source] after delay cycles
+  function automatic bit follows(int chain, int source, int delay);
+    for (int cycle = delay; cycle < cycles; cycle++) begin
+      if (seen[cycle][chain] !== sent[cycle - delay][source]) return 0;
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    int failures;
+
+    chain_length = CHAIN_LENGTH;
+    void'($value$plusargs("chain_length=%d", chain_length));
+    cycles = chain_length + MARGIN;
+    sent = new[cycles];
+    seen = new[cycles];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      state[chain] = 32'h9e3779b9 * (chain + 1) ^ 32'h5bd1e995;
+    end
+
+    // shift, with scan_out sampled before each new scan_in
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge vclk);
+      seen[cycle] = scan_out;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        state[chain] = step(state[chain]);
+        sent[cycle][chain] = state[chain][0];
+      end
+      scan_in = sent[cycle];
+    end
+
+    $display("shifted %0d cycles at %0.1f ns, expected chain length %0d", cycles, PERIOD_NS, chain_length);
+    failures = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      string problems;
+      int length;
+      int first_unknown;
+      int hits;
+      int ones;
+
+      // measured length: every delay at which the chain repeats its own input
+      length = -1;
+      hits = 0;
+      for (int delay = 0; delay <= cycles - MIN_OVERLAP; delay++) begin
+        if (follows(chain, chain, delay)) begin
+          if (hits == 0) length = delay;
+          hits++;
+        end
+      end
+
+      first_unknown = -1;
+      ones = 0;
+      for (int cycle = chain_length; cycle < cycles; cycle++) begin
+        if ($isunknown(seen[cycle][chain])) begin
+          if (first_unknown < 0) first_unknown = cycle;
+        end else if (seen[cycle][chain]) begin
+          ones++;
+        end
+      end
+
+      problems = "";
+      if (hits == 0) begin
+        problems = {problems, ", own pattern not found"};
+      end else if (hits > 1) begin
+        problems = {problems, $sformatf(", own pattern at %0d delays", hits)};
+      end else if (length != chain_length) begin
+        problems = {problems, $sformatf(", length %0d, expected %0d", length, chain_length)};
+      end
+      if (first_unknown >= 0) begin
+        problems = {problems, $sformatf(", unknown from cycle %0d", first_unknown)};
+      end else if (hits == 0 && (ones == 0 || ones == cycles - chain_length)) begin
+        problems = {problems, $sformatf(", stuck at %0d", ones != 0)};
+      end
+
+      // where the output comes from otherwise
+      for (int source = 0; source < CHAINS; source++) begin
+        if (source == chain) continue;
+        for (int delay = 0; delay <= cycles - MIN_OVERLAP; delay++) begin
+          if (follows(chain, source, delay)) begin
+            problems = {problems, $sformatf(", carries scan_in[%0d] after %0d cycles", source, delay)};
+          end
+        end
+      end
+
+      if (problems == "") begin
+        $display("chain %2d: length %0d, ok", chain, length);
+      end else begin
+        failures++;
+        $display("chain %2d: %s", chain, problems.substr(2, problems.len() - 1));
+      end
+    end
+
+    if (failures == 0) begin
+      $display("SCAN PASS");
+      $finish;
+    end else begin
+      $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
+      $fatal(1, "scan shift failed");
+    end
+  end
+
+endmodule
