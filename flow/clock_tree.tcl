@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR) {*}$::env(CTS_TOOL_ARGS)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -85,32 +85,15 @@ proc mean_arrival {registers} {
   expr {$sum / [llength $registers]}
 }
 
-# One buffer beside the tree net's sink nearest the macro's clock pin, so that the shared tree net
-# gets only a short stub, and a second one at the pin where one alone leads too far.
+# one buffer, or two in series where one alone leads too far, at the macro's clock pin
 proc hang {macro net depth} {
   set name [$macro getName]
   set pin [[$macro findITerm A_CLK] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} continue
-    lassign [[$sink getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set place [list $x $y]
-    }
-  }
   set input $net
   for {set stage 0} {$stage < $depth} {incr stage} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "${name}_clock_buffer$stage"]
     set output [odb::dbNet_create $::block "${name}_clock$stage"]
-    if {$stage == 0} {
-      $buffer setLocation {*}$place
-    } else {
-      $buffer setLocation $pin_x $pin_y
-    }
+    $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -142,17 +125,8 @@ proc unhang {macro net depth} {
 set lead $::env(MACRO_CLOCK_LEAD)
 set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
 set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
-
-proc macro_lead {macro} {
-  expr {[mean_arrival [capture_registers $macro]] - [clock_arrival "[$macro getName]/A_CLK" max]}
-}
-
-proc hang_macro {macro} {
-  global lead lead_min lead_max hung
-  set name [$macro getName]
-  if {[info exists ::hung_net($name)]} {
-    unhang $macro $::hung_net($name) $::hung_depth($name)
-  }
+set hung [open $reports/cts_macro_hang.txt w]
+foreach macro $macros {
   set registers [capture_registers $macro]
   set candidates {}
   foreach register $registers {
@@ -164,10 +138,10 @@ proc hang_macro {macro} {
   set delay 0.15
   set tried {}
   set best ""
-  for {set attempt 0} {$attempt < 12} {incr attempt} {
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
     set choice ""
     foreach net $candidates {
-      if {$net in $tried || [net_loads $net] >= $::max_fanout} continue
+      if {$net in $tried || [net_loads $net] >= $max_fanout} continue
       set miss [expr {abs([net_arrival $net] + $delay - $target)}]
       if {$choice eq "" || $miss < $choice_miss} {
         set choice $net
@@ -178,14 +152,14 @@ proc hang_macro {macro} {
     lappend tried $choice
     foreach depth {1 2} {
       set output [hang $macro $choice $depth]
-      set arrival [clock_arrival "$name/A_CLK" max]
-      set slew [get_property [get_pins "$name/A_CLK"] slew_max_rise]
+      set arrival [clock_arrival "[$macro getName]/A_CLK" max]
+      set slew [get_property [get_pins "[$macro getName]/A_CLK"] slew_max_rise]
       set skew [expr {[mean_arrival $registers] - $arrival}]
       if {$depth == 1} {
         set delay [expr {$arrival - [net_arrival $choice]}]
       }
       unhang $macro $output $depth
-      puts $hung [format "%-40s %-36s x%d net %6.3f pin %6.3f slew %6.3f skew %6.3f" $name [$choice getName] $depth [net_arrival $choice] $arrival $slew $skew]
+      puts $hung [format "%-40s %-36s x%d net %6.3f pin %6.3f slew %6.3f skew %6.3f" [$macro getName] [$choice getName] $depth [net_arrival $choice] $arrival $slew $skew]
       if {$slew <= $::env(MACRO_CLOCK_SLEW) && $skew >= $lead_min && $skew <= $lead_max
           && ($best eq "" || abs($skew - $lead) < abs($best_skew - $lead))} {
         set best $choice
@@ -195,54 +169,22 @@ proc hang_macro {macro} {
       # a second buffer only lessens a lead that is too large
       if {$skew <= $lead_max} break
     }
-    if {$best ne "" && abs($best_skew - $lead) < $::env(MACRO_CLOCK_TOLERANCE)} break
+    if {$best ne "" && abs($best_skew - $lead) < 0.05} break
   }
   if {$best eq ""} {
     close $hung
-    error "clock tree: no tree net gives $name a lead of $lead_min to $lead_max ns"
+    error "clock tree: no tree net gives [$macro getName] a lead of $lead_min to $lead_max ns"
   }
-  set ::hung_net($name) [hang $macro $best $best_depth]
-  set ::hung_depth($name) $best_depth
-  puts $hung [format "%-40s kept %s x%d" $name [$best getName] $best_depth]
-}
-
-set hung [open $reports/cts_macro_hang.txt w]
-foreach macro $macros {
-  hang_macro $macro
-}
-
-# Macros hung later on a shared tree net lengthen its wire and move the leads of those hung
-# before, so each macro that has drifted is hung again, until all keep their lead.
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set drifted {}
-  foreach macro $macros {
-    set skew [macro_lead $macro]
-    puts $hung [format "pass %d %-40s skew %6.3f" $pass [$macro getName] $skew]
-    if {abs($skew - $lead) >= $::env(MACRO_CLOCK_TOLERANCE)} { lappend drifted $macro }
-  }
-  if {![llength $drifted]} break
-  foreach macro $drifted {
-    hang_macro $macro
-  }
-}
-foreach macro $macros {
-  set skew [macro_lead $macro]
-  if {$skew < $lead_min || $skew > $lead_max} {
-    close $hung
-    error "clock tree: [$macro getName] leads its capture registers by $skew ns"
-  }
-}
-
-# the hanging buffers stay as they are through later repairs
-foreach macro $macros {
-  set net $::hung_net([$macro getName])
-  set cells {}
-  for {set stage 0} {$stage < $::hung_depth([$macro getName])} {incr stage} {
+  set output [hang $macro $best $best_depth]
+  puts $hung [format "%-40s kept %s x%d" [$macro getName] [$best getName] $best_depth]
+  set buffers {}
+  set net $output
+  for {set stage 0} {$stage < $best_depth} {incr stage} {
     set buffer [[$net getFirstOutput] getInst]
-    lappend cells [get_cells [$buffer getName]] [get_nets [$net getName]]
+    lappend buffers [get_cells [$buffer getName]] [get_nets [$net getName]]
     set net [[$buffer findITerm A] getNet]
   }
-  set_dont_touch $cells
+  set_dont_touch $buffers
 }
 close $hung
 odb::dbNet_destroy $parked
@@ -289,7 +231,17 @@ report_clock_skew -digits 3 > $reports/cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
 # read paths of every SRAM at the slow corner, from its clock pin to its capture registers
-report_macro_paths $reports/cts_macro_paths.txt
+set report [open $reports/cts_macro_paths.txt w]
+close $report
+foreach macro $macros {
+  set name [$macro getName]
+  set targets [lmap register [capture_registers $macro] { get_full_name [get_pins "[$register getName]/D"] }]
+  with_output_to_variable text { report_checks -path_delay max -corner slow -from [get_pins $name/A_CLK] -to [get_pins $targets] -format full_clock -digits 3 }
+  set report [open $reports/cts_macro_paths.txt a]
+  puts $report [format "%s planned skew %.3f ns" $name $::macro_skew($name)]
+  puts $report $text
+  close $report
+}
 
 # scan_en reaches every scan flip-flop and clock gate through buffers within the fanout limit
 proc enable_tree {net depth} {

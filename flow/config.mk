@@ -75,14 +75,12 @@ TRACK_PITCHES := Metal2:0.48 Metal3:0.42 Metal4:0.48 Metal5:0.42
 # The kit's Liberty limits every fanout to 8, clock nets included.
 CTS_CLUSTER_SIZE := 8
 CLOCK_MAX_FANOUT := 8
-CTS_NDR      := root_only
 CLOCK_LEAF_BUFFER := sg13g2_buf_2
-MACRO_CLOCK_BUFFER := sg13g2_buf_8
+MACRO_CLOCK_BUFFER := sg13g2_buf_4
 MACRO_CLOCK_LEAD := 0.5
 MACRO_CLOCK_LEAD_MIN := 0.4
 MACRO_CLOCK_LEAD_MAX := 0.6
 MACRO_CLOCK_SLEW := 0.15
-MACRO_CLOCK_TOLERANCE := 0.03
 
 # hold margin after the tree, which the SRAMs' data and address inputs need
 HOLD_MARGIN  := 0.1

@@ -12,22 +12,9 @@ foreach adjustment $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# a first route, whose wires the repairs below are timed by
-global_route -allow_congestion
-estimate_parasitics -global_routing
-report_corners grt_before_repair $reports/grt_before_repair.txt
-
-# setup and hold on the global routes
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-
-# The route is made again from the start, since the repairs' buffers crowd the corners of the
-# SRAMs, where an incremental route left a track of overflow. It is kept with its overflow so that
-# the congestion report can be read; the report is only written where there is congestion.
-file delete $reports/grt_congestion.rpt
+# routing, kept with its overflow so that the congestion report can be read; the report is only
+# written where there is congestion
+file delete $reports/grt_congestion.rpt $reports/grt_congestion_final.rpt
 global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
 
 proc overflow_markers {file} {
@@ -35,7 +22,7 @@ proc overflow_markers {file} {
   if {[file exists $file]} {
     set report [open $file]
     foreach line [split [read $report] \n] {
-      if {[string match "violation type*" $line]} { incr count }
+      if {[string match *violation* $line] || [string match *overflow* [string tolower $line]]} { incr count }
     }
     close $report
   }
@@ -46,6 +33,17 @@ proc overflow_markers {file} {
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $reports/grt_antennas.txt
 
+# setup and hold on the global routes, with the routes of changed nets redone
+estimate_parasitics -global_routing
+report_corners grt_before_repair $reports/grt_before_repair.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+check_placement -verbose
+
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_corners grt $reports/grt_timing.txt
@@ -53,10 +51,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 source flow/clock_report.tcl
 report_macro_clocks $reports/grt_macro_clocks.txt
 
-set overflow [overflow_markers $reports/grt_congestion.rpt]
+set overflow [overflow_markers $reports/grt_congestion_final.rpt]
 puts "global route: $overflow overflow markers"
 if {$overflow} {
-  error "global route: $overflow gcells overflow, see $reports/grt_congestion.rpt"
+  error "global route: $overflow gcells overflow, see $reports/grt_congestion_final.rpt"
 }
 
 write_guides $::env(BUILD)/5_1_grt.guide
