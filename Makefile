@@ -1,4 +1,10 @@
 DESIGN     := oneida_scl
+
+# installed kit and platform, where the environment does not name them
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 DIRECTIONS ?= 16
 BUILD      ?= build/$(DESIGN)
 THREADS    := 8
