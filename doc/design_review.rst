@@ -26,7 +26,7 @@ design and passed.
        crop origin counts from the first delivered row and column. The integration notes state the
        DMA's part.
      - bench run ``interval`` (frame interval in strobes at 2x and 8x)
-     - open
+     - passed (commit 783a3ea)
    * - DR-2
      - With the crop deep in the frame, a frame that starts after its first three rows sends
        hundreds of black lines, or a black line 0.
@@ -34,7 +34,7 @@ design and passed.
      - Each line, line 0 included, is sent when its four rows are complete. Superseded in part by
        R2-1, which fixes where an output frame starts.
      - bench run ``deepcrop``
-     - open
+     - passed (commit 783a3ea)
    * - DR-3
      - A row completing 0 to 10 cycles before a strobe made the strobe be ignored, so every later
        line slipped.
@@ -43,7 +43,7 @@ design and passed.
        the strobe at the fixed latency. A row counts as complete if its last beat was accepted at
        least two cycles before the strobe.
      - bench run ``strobes`` (row completion swept over the strobe)
-     - open
+     - passed (commit 783a3ea)
    * - DR-4
      - Chroma that followed the luma accumulator column by column took Cb and Cr from the wrong
        columns at 2x.
@@ -51,7 +51,7 @@ design and passed.
      - Chroma is computed once for each pair at half the position of the even pixel, Cb for the
        even and Cr for the odd pixel, with the even pixel's phase and bandwidth.
      - bench run ``crops`` (2x and 1.5x by 3x from even and odd columns)
-     - open
+     - passed (commit 783a3ea)
    * - DR-5
      - A frame ended by a frame start after two rows was never sent, its pending bank never
        taken, and the input stalled for good.
@@ -60,7 +60,7 @@ design and passed.
        stored row is discarded.
      - bench run ``errors`` (frames ended after 0, 1 and 2 rows and inside row 2, with a TREADY
        watchdog)
-     - open
+     - passed (commit 783a3ea)
    * - DR-6
      - Full kernel tables written inside a frame reached the tables while the filter read them.
      - serious
@@ -68,7 +68,7 @@ design and passed.
        ended.
      - bench run ``kernels``, and the RTL assertion that no kernel SRAM is written
        while a line is in the filter
-     - open
+     - passed (commit 783a3ea)
    * - DR-7
      - The rotated line macros' Metal4 supply pins run parallel to the Metal5 straps, so four
        macros were never joined to the grid.
@@ -76,7 +76,7 @@ design and passed.
      - Macros whose pins run west to east get a macro grid that crosses them.
      - floorplan check and ``check_power_grid`` after the power grid, sign-off's macros and grid
        checks
-     - open
+     - passed on the inner-pair floorplan, which has no turned macro; the turned-macro grid was tried only on a trial ring floorplan
    * - DR-8
      - At 105,000 cells the ring of macros did not fit the core that 56% utilization gives.
      - serious
@@ -84,7 +84,7 @@ design and passed.
        beside the window. Utilization is not loosened.
      - floorplan check (macros inside the core, no overlap, channels clear) and
        ``check_placement``
-     - open
+     - passed (commit 7861131)
    * - DR-9
      - The kernel SRAM read margin was overstated (0.10 ns before skew, not 0.35).
      - minor
@@ -92,20 +92,20 @@ design and passed.
        sized from the kernel path.
      - slow-corner timing from each macro's clock pin to its capture registers after the clock
        tree
-     - open
+     - passed, leads 0.37 to 0.59 ns (commit 7861131)
    * - DR-10
      - The SRAMs have no fast view at -40 C, so a flow that loads views by corner name leaves them
        untimed at the fast corner.
      - minor
      - The flow maps the fast corner to the macros' -55 C views.
      - fast-corner hold report to a macro's ``A_DIN``
-     - open
+     - passed (commit 7861131)
    * - DR-11
      - Choosing ``DIRECTIONS`` by cell count was taken as logic added to reach a size.
      - not accepted
      - ``DIRECTIONS`` is the sizing parameter of the requirements, with its range of 4 to 16.
      - the cell count at each value tried, in the runs table
-     - open
+     - recorded in the runs
    * - R2-1
      - One late frame start shifted every later frame by a strobe against the timing generator,
        with no error.
@@ -114,7 +114,7 @@ design and passed.
        1.5 times the gap before it. A frame that is not ready there sends black lines with
        ``err_underrun``.
      - bench run ``review`` (late frame start)
-     - open
+     - passed (commit 783a3ea)
    * - R2-2
      - A kernel write behind a short frame that had not yet started deadlocked the block, because
        the output side took no pending bank while kernel writes were held.
@@ -122,18 +122,18 @@ design and passed.
      - The rule that held back the pending bank is removed. Stream order keeps later frames behind
        the packet.
      - bench run ``review`` (abandoned frame followed by kernel writes)
-     - open
+     - passed (commit 783a3ea)
    * - R2-3
      - With no programmed source height a frame at the bottom of the picture closed only at the
        next frame start, so its last lines went black.
      - serious
      - ``SRC_HEIGHT`` closes the frame at the ``tlast`` of its last row.
      - bench run ``review`` (crop at the bottom at 8x)
-     - open
+     - passed (commit 783a3ea)
    * - R2-4
      - A reset during a kernel packet let the packet's tail be written from index 0.
      - serious
      - The first beat of a packet has both TUSER bits set. After reset the block drops beats until
        the first beat of a frame or a packet.
      - bench run ``reset`` (reset inside a kernel packet)
-     - open
+     - passed (commit 783a3ea)

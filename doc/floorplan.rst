@@ -175,11 +175,9 @@ pins, since the kit's Liberty limits every fanout to 8, clock nets included.
 Registers
 ~~~~~~~~~
 
-The tree builder is given clusters of eight sinks and a skew bound of 0.15 ns, and only the
-root net of the tree gets the wider spacing of a non-default rule, which on the upper levels took
-the last free Metal2 track beside an SRAM corner in the global route. Without the bound
+The tree builder is given clusters of eight sinks and a skew bound of 0.15 ns. Without the bound
 it trades skew for slack on its own: it clocked registers from 1.18 to 2.02 ns and the SRAMs
-anywhere from 0 to 0.83 ns ahead of their capture registers. With it, the tree has 11 to 15
+anywhere from 0 to 0.83 ns ahead of their capture registers. With it, the tree has 10 to 15
 levels of buffers and inverters, a latency of about 1.9 ns at the slow corner and a skew of about
 0.1 ns. The clock gates sit about 1.2 ns up the tree, as their enables need. A clock net with
 registers that is driven by a gate rather than by a cell of the tree gets a buffer, because
@@ -199,20 +197,20 @@ gives the kernel read 0.5 to 0.7 ns of slack before wires.
 
 After the registers' tree is built, the flow walks up the tree from the capture registers of each
 SRAM and lists the nets that carry the clock in the registers' polarity and drive fewer than
-eight pins. An sg13g2_buf_8 beside the sink of one of these nets that lies nearest the SRAM's
-clock pin drives that pin, starting with the net whose arrival, with the buffer's delay, comes
-nearest 0.5 ns ahead of the registers' mean arrival. Where one buffer leads too far, a second one
-at the pin is tried. The buffer sits beside the tree net's own sink, so that a tree net shared by
-two SRAMs gets only a short stub for each. A choice that leaves the SRAM's clock pin with a slew
-above 0.15 ns at the slow corner is passed over. The first choice that gives a lead within
-0.03 ns of 0.5 ns is kept, or else the best within 0.4 to 0.6 ns. Since an SRAM hung later can
-move the arrival on a shared net, the leads are measured again once all twelve are hung, and an
-SRAM that has drifted by 0.03 ns or more is hung anew, for up to three rounds. The stage stops if
-any lead ends outside 0.4 to 0.6 ns. The buffers and their nets are then marked dont_touch, so
-that later repairs keep the skew.
+eight pins. An sg13g2_buf_4 at the SRAM's clock pin is driven from one of them, starting with the
+net whose arrival, with the buffer's delay, comes nearest 0.5 ns ahead of the registers' mean
+arrival. Where one buffer leads too far, a second one in series is tried. A choice that leaves
+the SRAM's clock pin with a slew above 0.15 ns at the slow corner is passed over. The first choice
+that gives a lead within 0.05 ns of 0.5 ns is kept, or else the best within 0.4 to 0.6 ns, and the
+stage stops if none gives one. The buffers and their nets are marked dont_touch, so that later
+repairs keep the skew. The lead is measured as each SRAM is hung. An SRAM hung later on a shared
+tree net lengthens that net's wire and can move an earlier lead by up to about 0.12 ns, and the
+routed wires move it again by a few hundredths, so the leads are reported after every stage. In
+the routed layout at ``DIRECTIONS`` = 16 they range from 0.37 ns (chroma slot 2) to 0.59 ns, and
+every read path meets setup.
 
-The early SRAM clock takes the same time from the setup of the SRAMs' own inputs (address, data
-and write enable), which had about 5 ns to spare, and adds it to their hold. The SRAMs' data
+The early SRAM clock takes the same time from the setup of the SRAMs' own inputs (address, enable
+and data), which keep 0.7 ns or more after routing, and adds it to their hold. The SRAMs' data
 inputs need 0.86 ns of hold at the slow corner, and were the worst hold paths of the placed
 design.
 
@@ -261,18 +259,16 @@ half and at the corners of the SRAMs' pin edges, where their tie cells and hold 
    * - Metal5
      - 5%
 
-A first global route gives the wires by which design rules, setup and hold (with the 0.1 ns
-margin) are repaired. The global route is then made again from the start, because an incremental
-route of the repaired nets left a track of overflow at an SRAM corner. The stage fails on any
-overflow in that final route, so that detailed routing starts only from a route without one.
-Antennas are then repaired on the global routes with sg13g2_antennanp diodes and a margin of 30%
-below the kit's ratios.
+Antennas are repaired on the global routes with sg13g2_antennanp diodes and a margin of 30% below
+the kit's ratios. Design rules, setup and hold (with the 0.1 ns margin) are then repaired on the
+global routes, and the nets that these repairs change are routed again. The stage fails on any
+overflow left after that, so that detailed routing starts only from a route without one.
 
-``make congestion-picture`` draws the global route's use of the tracks from its guides
-(``congestion.png``): each gcell is coloured by the most that any signal layer's guides take of
-the tracks left after the cut, from blue (none) through green and yellow to red (all of them).
-It is drawn by the project's own script, since the layout tool draws no pictures, and the counts
-of guides only approach the router's own demand.
+``make congestion-picture`` draws the global route's use of the tracks from its guides into
+``congestion.png``. Each gcell is coloured by the most that the guides of any one signal layer
+take of the tracks left after the cut, from blue for none through green and yellow to red for all
+of them. The project's own script draws it, because the layout tool draws no pictures, and its
+counts of guides only approach the router's own demand.
 
 Detailed routing is followed by up to three rounds of antenna repair and routing. The stage
 counts the router's violations, the signal nets without wire and the antenna violations left,

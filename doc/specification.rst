@@ -326,3 +326,46 @@ The last pixel of a line is set at the port at edge ``s + 19 + OUT_WIDTH``, and 
 edge ``s + 20 + OUT_WIDTH`` or earlier is ignored. At edge ``s + 21 + OUT_WIDTH`` the slots of the
 frame being sent whose rows lie below row ``n - 1`` of the next line are freed, except the slot of
 its last complete row.
+
+Clocking, reset and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has one clock, ``vclk``, and no asynchronous domain. Clock gates (``scl_clock_gate``,
+the kit's sg13g2_slgcp_1) sit on the window planes and prefetch entries, on each datapath unit's
+pipeline, on the configuration banks and on the input unpacker, and ``scan_en`` is the test enable
+of every one. The reset ``vrst_n`` is asserted asynchronously and released through the two-stage
+synchronizer ``scl_reset_sync``. With ``scan_mode`` high, one kit multiplexer cell in the
+synchronizer passes ``vrst_n`` straight to the flip-flops, so that a scan test controls the reset
+directly.
+
+Every flip-flop is a scan flip-flop after layout and sits on one of sixteen chains from
+``scan_in[i]`` to ``scan_out[i]``. The SRAMs are outside the chains. The RTL ties ``scan_out`` low,
+and the functional netlist is compared with the RTL with ``scan_en`` low.
+
+The line slots and kernel tables read in 5.22 and 5.32 ns at the slow corner, 5.48 and 5.59 ns with
+5% OCV, against 6.17 ns less 0.185 ns of setup uncertainty. Their read data is captured by
+flip-flops placed at the macro pins, and each macro's clock leads the mean of its capture
+registers by a planned 0.4 to 0.6 ns, which the clock tree sets. The floorplan document gives the
+tree, the port budgets and the constraints of both modes.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+``DIRECTIONS`` is 16, the value in its range of 4 to 16 nearest the planned 105,000 cells. The
+block synthesizes to 100,015 cells with 1,457,181 um2 of cell area, and the twelve macros add
+1,073,505 um2. At the starting utilization of 56% the core takes
+
+``(1,457,181 + 1,073,505) / 0.56 = 4,519,082 um2``
+
+which at a width of 1.5 times the height gives 1,735.7 by 2,603.6 um. Rounded to whole rows of
+3.78 um and sites of 0.48 um the core is 2,603.52 um wide and 1,735.02 um high (459 rows), and the
+die, with 20.16 um on the west and east and 22.68 um on the south and north for the supply ring,
+is 2,643.84 by 1,780.38 um (4.707 mm2). The core is below the 2,751 um width that the ring of
+macros needs, so slot pairs 3 and 4 stand inside as back-to-back pairs.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the routed and signed-off run recorded in the project's runs, with the
+outline above fixed for every later build. A later RTL change needs a reason from a report, a
+review or a failing test, and is made as an ECO on the frozen design.

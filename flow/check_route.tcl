@@ -1,6 +1,3 @@
-# Holds a routed layout to the routing and timing targets. A miss whose key stands in the pending
-# list is reported and accepted; a listed key that no longer misses fails, so that the list stays
-# current.
 lassign $argv reports pending_file
 
 proc read_lines {file} {
@@ -45,6 +42,8 @@ if {[file exists $pending_file]} {
   }
 }
 
+# A miss whose key is listed as pending is reported and let pass. A listed key that no longer
+# misses fails, so that the list stays current.
 set failures 0
 foreach {key value text} $items {
   set listed [expr {$key in $pending}]

@@ -1,4 +1,3 @@
-# one mode on a routed database with its extracted parasitics, as sign-off times it
 set ::clock_tree_built 1
 define_corners slow fast
 read_liberty -corner slow $::env(LIB_SLOW)
@@ -11,6 +10,7 @@ foreach lib $::env(MACRO_LIBS_FAST) {
 }
 read_db $::env(MODE_DB)
 source $::env(RC_RULES)
+# one mode, on the extracted routes
 read_sdc $::env(MODE_SDC)
 read_spef $::env(MODE_SPEF)
 
