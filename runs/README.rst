@@ -1,0 +1,112 @@
+Runs
+====
+
+One line for each layout run that decided something. Timing is at the slow corner for setup and
+at the slow and fast corners for hold, with 5% derates and the specified uncertainty. WNS and TNS
+are in ns. Area is that of the cells and macros, at synthesis for the sizing and the first two
+placements and after the stage reached for the others. Each record gives the paths or report
+lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - sizing, ``DIRECTIONS`` 4 to 16
+     - 211cc2c
+     - synthesis
+     - (estimate only)
+     - (estimate only)
+     - (not run)
+     - (not run)
+     - (not run)
+     - 2,135,160 to 2,529,434
+     - ``sizing.rst``
+   * - first placement, 12 directions
+     - (uncommitted flow)
+     - detailed placement
+     - -0.175
+     - -2.43
+     - (before the tree)
+     - (not run)
+     - (not run)
+     - 2,428,321
+     - ``placement.rst``
+   * - capture registers at the pins, SRAM limit read right
+     - (uncommitted flow)
+     - detailed placement
+     - 0.000
+     - 0.000
+     - (before the tree)
+     - (not run)
+     - (not run)
+     - 2,428,321
+     - ``placement.rst``
+   * - 16 directions, placement
+     - 7af5d2f
+     - detailed placement
+     - 0.000
+     - 0.000
+     - (before the tree)
+     - (not run)
+     - (not run)
+     - 2,787,248
+     - ``placement.rst``
+   * - first tree, unbounded skew
+     - (uncommitted flow)
+     - clock tree
+     - (not judged)
+     - (not judged)
+     - (not judged)
+     - (not run)
+     - (not run)
+     - (as above)
+     - ``clock_tree.rst``
+   * - tree with the SRAMs hung at their lead
+     - 7af5d2f
+     - detailed route
+     - +0.33
+     - 0.000
+     - +0.21 / +0.07
+     - 0
+     - 0
+     - (as above)
+     - ``clock_tree.rst``, ``routing.rst``
+   * - frozen RTL, routed, first full sign-off
+     - 7861131
+     - sign-off (FAIL: crossings, record)
+     - +0.178
+     - 0.000
+     - +0.200 / +0.056
+     - 0
+     - 0
+     - 2,845,103
+     - ``routing.rst``, ``signoff.rst``
+   * - clock root rule, SRAM clocks re-hung
+     - e910f7b
+     - sign-off, stopped after slack
+     - -0.068
+     - -0.068
+     - (not read)
+     - 0
+     - (not run)
+     - (not read)
+     - ``signoff.rst``
+   * - clean checkout, recorded
+     - e06dd69
+     - sign-off (PASS)
+     - +0.178
+     - 0.000
+     - +0.200 / +0.056
+     - 0
+     - 0
+     - 2,845,103
+     - ``signoff.rst``
