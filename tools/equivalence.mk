@@ -15,8 +15,8 @@ EQ_DIR      = $(realpath $(BUILD))/eqcheck
 EQ_LIBS     = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 EQ_BUDGET  := 1800
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/synth.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_netlists.yaml tools/remove_port.py | $(LOGS)
+.PHONY: equivalence
+equivalence: $(BUILD)/synth.v $(EQ_NETLIST) tools/eqcheck.yaml tools/eqcheck_netlists.yaml tools/remove_port.py | $(LOGS)
 	rm -rf $(EQ_DIR) $(EQ_DIR)_netlists
 	mkdir -p $(EQ_DIR)/in $(EQ_DIR)_netlists/in
 	cp $(EQ_LIBS) $(EQ_DIR)/in/
