@@ -17,7 +17,7 @@ LOGS       := $(BUILD)/logs
 include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 export DESIGN DIRECTIONS BUILD THREADS RTL_FILES REPORTS
 export TECH_LEF SC_LEF LIB_SLOW LIB_FAST MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_RULES
@@ -150,7 +150,7 @@ $(REPORTS)/route_%_timing.txt: $(BUILD)/5_2_route.odb flow/mode_timing.tcl
 # placement through detailed routing, then the router, net and slack checks and equivalence
 ci-route: $(BUILD)/5_2_route.odb $(REPORTS)/route_func_timing.txt $(REPORTS)/route_shift_timing.txt
 	tclsh flow/check_route.tcl $(REPORTS) signoff/pending
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/5_2_route.v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/5_2_route.v
 
 # pictures of the routed layout and of the global route's use of the tracks
 route-picture: $(REPORTS)/route.png
