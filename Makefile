@@ -189,10 +189,10 @@ ci-flow: place
 	$(MAKE) check
 	$(MAKE) early
 
-# continuous integration: the bench with mutants, the flow through detailed routing with its
+# continuous integration: the bench with mutants and coverage, the flow through detailed routing with its
 # checks and equivalence, the four-state reset check and the scan shift through every chain
 ci: | $(LOGS)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_ci > $(LOGS)/signoff_ci.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_ci > $(LOGS)/signoff_ci.log 2>&1; \
 	  status=$$?; tail -12 $(LOGS)/signoff_ci.log; exit $$status
 	$(MAKE) ci-flow
 	$(MAKE) ci-route

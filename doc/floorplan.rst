@@ -492,46 +492,19 @@ settings to the targets above. It fails on any of these:
 
 It also prints the utilization after placement and the number of cells legalized into channels.
 
+The check was seen to fail on bad inputs: a placed DEF with ``u_kernel_luma`` moved 25 um west
+failed four items (the channels to both slot 4 macros, the back-to-back alignment of the kernel
+pair and 34 rows inside the macro halo), and one with ``u_luma_slot0`` turned to MX failed the
+pin-facing item.
+
 Results
 -------
 
-The figures below come from the flow at ``DIRECTIONS`` = 12, with ideal clocks after detailed
-placement. Setup is timed at slow_1p08V_125C with 5% derates and 185 ps of uncertainty, and hold at
-both corners with 50 ps. The clock tree, routing and extraction have not been run, so these are
-estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - synthesized cells (without macros)
-     - 93,074, of them 11,836 registers
-   * - synthesized cell area
-     - 1,354,816 um2
-   * - core
-     - 2,550.24 x 1,701.00 um (inner pairs, below the ring's 2,751 um)
-   * - die
-     - 2,590.56 x 1,746.36 um
-   * - utilization after placement
-     - 61.6%
-   * - scan chains
-     - 16 of 739 to 740 flip-flops
-   * - setup WNS and TNS, slow corner
-     - 0.000 ns and 0.000 ns (worst path +0.05 ns)
-   * - hold, worst
-     - -0.552 ns, into ``A_DIN`` of a line slot at slow_1p08V_125C
+The figures of the frozen design at ``DIRECTIONS`` 16, through routing and sign-off, are in the
+project's run records and the README. At this size the core is 2,603.52 um wide, below the ring's
+2,751 um, so the inner pairs are used.
 
 The ring arrangement does not arise at this size. It was laid out once, from a development netlist
-with the utilization lowered to 40%, only to exercise the scripts: the turned macros' grid reached every
-supply pin with 152 to 408 vias on each, both in the layout tool and in OpenROAD, and placement ran
-through.
-
-The paths with least setup slack run from the kernel tables' ``A_CLK`` through ``A_DOUT`` (5.58 ns
-with the derate and 27 fF of wire) to their capture registers. They are the read budget of the plan, and the planned
-skew of the macro clocks, 0.4 to 0.6 ns early, is to widen them after the clock tree. Before the
-capture strips these registers were pulled towards their loads and the read paths missed by up to
-0.17 ns (TNS -2.43 ns), and with the kit's capacitance limit on ``A_DOUT`` they still missed by
-0.05 ns. The hold misses are into the SRAMs, whose ``A_DIN`` hold time is 0.86 ns at the slow
-corner and 0.34 ns at the fast one. The same early macro clocks reduce them, and hold repair after
-the clock tree is to close the rest.
+with the utilization lowered to 40%, only to exercise the scripts: the turned macros' grid reached
+every supply pin with 152 to 408 vias on each, both in the layout tool and in OpenROAD, and
+placement ran through.
