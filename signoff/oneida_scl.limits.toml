@@ -55,3 +55,9 @@ max = 24
 [[goal]]
 figure = "bench_max_line_cycles"
 max = 2400
+
+# outline frozen with the RTL: 2.53 mm2 of cells and macros at 56% starting utilization give a
+# 4.52 mm2 core, and the supply-ring margin brings the 1.5:1 die to at most 4.71 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 4710000
