@@ -11,15 +11,18 @@ the tool that runs each step.
 Outline
 -------
 
-The die is sized from the synthesized netlist. The core holds the cell area and the macro area at
-56% utilization, with a width of 1.5 times its height, and is rounded to whole sites (0.48 um)
-and rows (3.78 um). The die adds a margin of 20.16 um on the west and east and 22.68 um on the
-south and north, which holds the supply ring.
+The die is sized from the synthesized netlist. The die, which is the block's outline, has a width
+of 1.5 times its height. The core holds the cell area and the macro area at 56% utilization or a
+little more, and lies inside a margin of 20.16 um on the west and east and 22.68 um on the south
+and north, which holds the supply ring. The floorplan stage solves for the die height that gives
+the core its area, rounds the core down to whole rows (3.78 um) and sites (0.48 um), and prints
+the core, the utilization, the die and its ratio. The specification derives the frozen outline
+(section Size and outline), and the flow holds it in ``CORE_SIZE``.
 
 ``core area = (cell area + macro area) / 0.56``
 
-The twelve macros cover 1,073,505 um2. The utilization is held at 56% in every case, and the
-macros are arranged to fit the core that results.
+The twelve macros cover 1,073,505 um2. The utilization is never below 56%, and the macros are
+arranged to fit the core that results.
 
 Macros
 ------
@@ -57,8 +60,11 @@ south edge (MX), flush with the core edge and 40 um apart. The rest depends on t
   the window and pair 4 east of it, and the kernel pair lies east of pair 4. The band is centred
   at 38% of the core height, which leaves the larger luma path (window, tensor and steering
   network) the larger north half. The free width of the band is shared equally among the passes
-  west of pair 3, between pairs 3 and 4 and east of the kernel pair, and a 40 um channel separates
-  pair 4 from the kernel pair.
+  west of pair 3, between pairs 3 and 4, between pair 4 and the kernel pair, and east of the
+  kernel pair, 111.9 um each on the frozen outline. The pass east of pair 4 carries the tensor's
+  kernel addresses and the polyphase filters' wires across the band. With only a 40 um channel
+  there, global routing was left with a gcell edge short of one track at the channel's north end
+  (runs, outline record).
 
 In both cases the kernel tables form a back-to-back pair in the east half, luma kernels facing the
 luma polyphase filter to the north and chroma kernels facing the chroma filter to the south. A
@@ -188,12 +194,13 @@ nothing.
 SRAMs
 ~~~~~
 
-Each SRAM's read data is captured by scan flip-flops at its pins (see Macros). The kernel tables
-read in 5.32 ns at the slow corner, 5.59 ns with the 5% derate, and the capture flip-flop needs
-about 0.30 ns of setup, against 6.17 ns less 0.185 ns of uncertainty. That leaves 0.10 ns with
-the SRAM and its registers clocked together, and 0.21 ns for the line slots. The SRAM clocks
-therefore lead their capture registers by a planned skew of 0.5 ns, within 0.4 to 0.6 ns, which
-gives the kernel read 0.5 to 0.7 ns of slack before wires.
+Each SRAM's read data is captured by scan flip-flops at its pins (see Macros). The specification
+(section SRAM clock lead) derives each macro type's window for the SRAM clock's lead over its
+registers: at least -0.12 ns (line slots) and -0.02 ns (kernel tables) to the earliest capture
+register, from the read path, and at most 1.33 and 2.93 ns to the latest register that launches an
+input, from the inputs' setup, with hold at the fast corner bounding it at 1.67 and 1.70 ns. The
+tree aims each SRAM clock 0.5 ns ahead of its capture registers' mean arrival, within 0.4 to 0.6
+ns, which keeps every macro well inside its window after the routed wires have moved the arrivals.
 
 After the registers' tree is built, the flow walks up the tree from the capture registers of each
 SRAM and lists the nets that carry the clock in the registers' polarity and drive fewer than
@@ -205,9 +212,11 @@ that gives a lead within 0.05 ns of 0.5 ns is kept, or else the best within 0.4 
 stage stops if none gives one. The buffers and their nets are marked dont_touch, so that later
 repairs keep the skew. The lead is measured as each SRAM is hung. An SRAM hung later on a shared
 tree net lengthens that net's wire and can move an earlier lead by up to about 0.12 ns, and the
-routed wires move it again by a few hundredths, so the leads are reported after every stage. In
-the routed layout at ``DIRECTIONS`` = 16 they range from 0.37 ns (chroma slot 2) to 0.59 ns, and
-every read path meets setup.
+routed wires move it again by a few hundredths, so the leads are reported after every stage.
+After detailed routing and at the final stage, ``judge_macro_leads`` in ``flow/clock_report.tcl``
+measures each SRAM's three leads against the window of its type, writes
+``route_macro_leads.txt`` and ``final_macro_leads.txt``, and stops the stage when one lies
+outside it.
 
 The early SRAM clock takes the same time from the setup of the SRAMs' own inputs (address, enable
 and data), which keep 0.7 ns or more after routing, and adds it to their hold. The SRAMs' data

@@ -342,26 +342,108 @@ Every flip-flop is a scan flip-flop after layout and sits on one of sixteen chai
 ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are outside the chains. The RTL ties ``scan_out`` low,
 and the functional netlist is compared with the RTL with ``scan_en`` low.
 
-The line slots and kernel tables read in 5.22 and 5.32 ns at the slow corner, 5.48 and 5.59 ns with
-5% OCV, against 6.17 ns less 0.185 ns of setup uncertainty. Their read data is captured by
-flip-flops placed at the macro pins, and each macro's clock leads the mean of its capture
-registers by a planned 0.4 to 0.6 ns, which the clock tree sets. The floorplan document gives the
-tree, the port budgets and the constraints of both modes.
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each macro's read data is captured by flip-flops placed at its pins, and the clock tree hangs each
+macro's clock on a tree net above its capture registers, so that the macro is clocked ahead of
+them. The lead is bounded on both sides. The read path (clock to ``A_DOUT`` and the capture
+register's setup) sets the least lead, the setup of the macro's own address, data and enable
+inputs sets the most, and hold at the fast corner bounds it as well. Each bound is taken at its
+corner with 5% OCV on data and clock, the clock uncertainty of the limits (0.185 ns setup, 0.05 ns
+hold) and an allowance ``m`` of 0.05 ns for OCV on the clock branches below the point where the
+macro's branch leaves the registers' (up to 1 ns of branch).
+
+``least = 1.05 t_read + t_setup + 0.185 + m - T``
+
+``most = T - 0.185 - B_input - m``
+
+``hold = 0.95 t_read,fast - t_hold - 0.05 - m``
+
+Here ``T`` is 6.1728 ns, ``t_read`` is the clock to ``A_DOUT`` time at the slow corner at the
+tree's clock slew limit of 0.15 ns and a 10 fF load, ``t_setup`` the capture flip-flop's setup
+(sg13g2_sdfrbpq at the slow corner, 0.33 ns or less) and ``t_hold`` its hold at the fast corner,
+taken as 0 although the kit gives about -0.09 ns. ``B_input`` is the budget of the input paths,
+from the launching register's clock pin through its logic to the macro pin, plus the pin's setup.
+The enables ``A_MEN`` and ``A_WEN`` need 0.57 ns of setup at the slow corner and ``A_ADDR`` -0.46
+ns. The line slots' address and enables pass the slot selection and the prefetch address
+multiplexer, and are budgeted at 4.6 ns (4.47 ns at most on the frozen layout). The kernel tables'
+inputs come from registers through repair buffers, and are budgeted at 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro type
+     - ``t_read`` slow (ns)
+     - ``t_read`` fast (ns)
+     - ``B_input`` (ns)
+     - Least lead (ns)
+     - Most lead (ns)
+     - Most lead at fast (ns)
+   * - line slot, 256x64
+     - 5.22
+     - 1.86
+     - 4.6
+     - -0.12
+     - 1.33
+     - 1.67
+   * - kernel table, 256x48
+     - 5.32
+     - 1.90
+     - 3.0
+     - -0.02
+     - 2.93
+     - 1.70
+
+The least lead is judged on the earliest capture register of each macro and the most lead on the
+latest register that launches one of its inputs, both from the late clock arrivals at the slow
+corner. The most lead at fast is judged on the latest capture register with the early arrivals at
+the fast corner. The read path alone would allow the macro clock to lag slightly, but the tree aims
+each macro 0.4 to 0.6 ns ahead of the mean of its capture registers, which leaves margin on every
+side for the spread of the registers' arrivals and for the changes that routing brings. After
+routing and at the final stage the flow judges every macro against its window and stops when one
+lies outside it. The floorplan document describes the tree.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
 ``DIRECTIONS`` is 16, the value in its range of 4 to 16 nearest the planned 105,000 cells. The
 block synthesizes to 100,015 cells with 1,457,181 um2 of cell area, and the twelve macros add
-1,073,505 um2. At the starting utilization of 56% the core takes
+1,073,505 um2. At the starting utilization of 56% the core may take at most
 
 ``(1,457,181 + 1,073,505) / 0.56 = 4,519,082 um2``
 
-which at a width of 1.5 times the height gives 1,735.7 by 2,603.6 um. Rounded to whole rows of
-3.78 um and sites of 0.48 um the core is 2,603.52 um wide and 1,735.02 um high (459 rows), and the
-die, with 20.16 um on the west and east and 22.68 um on the south and north for the supply ring,
-is 2,643.84 by 1,780.38 um (4.707 mm2). The core is below the 2,751 um width that the ring of
-macros needs, so slot pairs 3 and 4 stand inside as back-to-back pairs.
+The outline is the die, and the die is the rectangle at 1.5 to 1 with its long axis west to east.
+The supply ring needs a margin of 20.16 um (42 sites) on the west and east and 22.68 um (6 rows) on
+the south and north, so a die of height ``h`` holds a core of ``(1.5 h - 40.32) (h - 45.36)``.
+Setting that equal to the core area above gives ``h = 1,771.9 um``. The core height is rounded down
+to whole rows of 3.78 um and its width to the site of 0.48 um nearest 1.5 times the die height, so
+that the utilization never falls below 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area
+     - Ratio
+   * - core (5,444 sites by 456 rows)
+     - 2,613.12
+     - 1,723.68
+     - 4,504,223 um2, 56.18% utilization
+     - 1.516
+   * - die
+     - 2,653.44
+     - 1,769.04
+     - 4,694,041 um2
+     - 1.49993
+
+The die lies within the locked goal of 4.71 mm2, and its ratio within a site and a row of 1.5 (1.497
+to 1.503). The core is below the 2,751 um width that the ring of macros needs, so slot pairs 3 and 4
+stand inside as back-to-back pairs. The floorplan check holds the die's ratio and area, the margins
+and the core's utilization. A first outline, frozen with the RTL, had applied the ratio to the core
+(2,603.52 by 1,735.02 um), which gave a die of 2,643.84 by 1,780.38 um, 1.485 to 1.
 
 RTL freeze
 ~~~~~~~~~~

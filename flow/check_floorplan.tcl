@@ -22,6 +22,7 @@ proc judge {ok message} {
 # targets of the floorplan and scan plan
 set target_utilization 0.56
 set target_aspect 1.5
+set target_aspect_tolerance 0.003
 set target_channel 40.0
 set target_chains 16
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -48,9 +49,26 @@ set summary [open $::env(REPORTS)/floorplan.txt]
 regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} [gets $summary] -> synth_cells synth_macros
 close $summary
 set planned [expr {($synth_cells + $synth_macros) / $core_area}]
-judge [expr {abs($planned - $target_utilization) < 0.005}] [format "utilization at synthesis %.3f" $planned]
-judge [expr {abs($core_width / $core_height - $target_aspect) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f" \
-  $core_width $core_height [expr {$core_width / $core_height}]]
+judge [expr {$planned >= $target_utilization && $planned < $target_utilization + 0.005}] \
+  [format "core %.2f x %.2f um, utilization at synthesis %.4f" $core_width $core_height $planned]
+
+# the die is the outline: its aspect within a site or row of the target, its area within the goal
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set limits [open signoff/oneida_scl.limits.toml]
+set die_area_goal ""
+regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_goal
+close $limits
+judge [expr {$die_area_goal ne ""}] "die area goal $die_area_goal um2 in the locked limits"
+judge [expr {abs($die_width / $die_height - $target_aspect) <= $target_aspect_tolerance}] \
+  [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+judge [expr {$die_area_goal ne "" && $die_area <= $die_area_goal}] [format "die area %.0f um2" $die_area]
+foreach side {west south east north} margin [list [expr {$core_left - [um [$die xMin]]}] [expr {$core_bottom - [um [$die yMin]]}] \
+    [expr {[um [$die xMax]] - $core_right}] [expr {[um [$die yMax]] - $core_top}]] {
+  judge [expr {$margin >= $::env(CORE_MARGIN) && $margin < $::env(CORE_MARGIN) + 3.78}] [format "%s margin %.2f um" $side $margin]
+}
 
 # placed utilization, cells and macros over the core
 set placed_area 0.0

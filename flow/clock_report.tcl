@@ -107,3 +107,48 @@ proc report_macro_paths {file} {
   }
   close $report
 }
+
+# Each macro's clock lead against the window of its type, at the slow corner for setup and the fast
+# corner for hold: the earliest capture register sets the read lead, the latest register that
+# launches an address, data or enable input sets the input lead.
+proc judge_macro_leads {file} {
+  set report [open $file w]
+  puts $report [format "%-40s %-5s %7s %7s %7s %7s %7s %7s %s" macro type read least input most hold most verdict]
+  set outside 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::clock_block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set type [expr {[string match *256x48* [[$inst getMaster] getName]] ? "KERNEL" : "SLOT"}]
+    set captures {}
+    foreach pin [$inst getITerms] {
+      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      foreach sink [[$pin getNet] getITerms] {
+        if {[[$sink getMTerm] getName] eq "D"} { lappend captures "[[$sink getInst] getName]/CLK" }
+      }
+    }
+    set inputs [get_pins [list $macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN]]
+    set launches {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      set clock_pin "[get_full_name [get_property $pin instance]]/CLK"
+      if {[llength [get_pins -quiet $clock_pin]]} { lappend launches $clock_pin }
+    }
+    if {![llength $captures] || ![llength $launches]} {
+      error "macro leads: $macro has [llength $captures] capture and [llength $launches] launching registers"
+    }
+    set late [clock_arrival $macro/A_CLK max]
+    set early [clock_arrival $macro/A_CLK min]
+    set read [expr {[tcl::mathfunc::min {*}[lmap pin $captures { clock_arrival $pin max }]] - $late}]
+    set input [expr {[tcl::mathfunc::max {*}[lmap pin [lsort -unique $launches] { clock_arrival $pin max }]] - $late}]
+    set hold [expr {[tcl::mathfunc::max {*}[lmap pin $captures { clock_arrival $pin min }]] - $early}]
+    set least $::env(${type}_LEAD_LEAST)
+    set most $::env(${type}_LEAD_MOST)
+    set hold_most $::env(${type}_LEAD_HOLD)
+    set inside [expr {$read >= $least && $input <= $most && $hold <= $hold_most}]
+    if {!$inside} { incr outside }
+    puts $report [format "%-40s %-5s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %s" $macro [string tolower $type] \
+      $read $least $input $most $hold $hold_most [expr {$inside ? "inside" : "OUTSIDE"}]]
+  }
+  close $report
+  return $outside
+}

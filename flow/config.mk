@@ -38,7 +38,7 @@ LAYOUT_DONT_USE := sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 UTILIZATION  := 0.56
 ASPECT       := 1.5
 # core outline frozen with the RTL (width and height in um); empty sizes the core from the netlist
-CORE_SIZE    := 2603.52 1735.02
+CORE_SIZE    := 2613.12 1723.68
 CORE_MARGIN  := 20
 CHANNEL      := 40
 PAIR_GAP     := 3.78
@@ -77,10 +77,22 @@ CTS_CLUSTER_SIZE := 8
 CLOCK_MAX_FANOUT := 8
 CLOCK_LEAF_BUFFER := sg13g2_buf_2
 MACRO_CLOCK_BUFFER := sg13g2_buf_4
+# The tree aims each macro clock 0.4 to 0.6 ns ahead of its capture registers' mean, inside the
+# window that each macro type allows.
 MACRO_CLOCK_LEAD := 0.5
 MACRO_CLOCK_LEAD_MIN := 0.4
 MACRO_CLOCK_LEAD_MAX := 0.6
 MACRO_CLOCK_SLEW := 0.15
+
+# windows of the macro clock lead (ns), derived in the specification: least lead to the earliest
+# capture register (read setup), most lead to the latest launching register (input setup), most
+# lead to the latest capture register at the fast corner (read hold)
+SLOT_LEAD_LEAST := -0.12
+SLOT_LEAD_MOST := 1.33
+SLOT_LEAD_HOLD := 1.67
+KERNEL_LEAD_LEAST := -0.02
+KERNEL_LEAD_MOST := 2.93
+KERNEL_LEAD_HOLD := 1.70
 
 # hold margin after the tree, which the SRAMs' data and address inputs need
 HOLD_MARGIN  := 0.1

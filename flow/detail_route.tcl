@@ -61,3 +61,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 source flow/clock_report.tcl
 report_macro_clocks $reports/route_macro_clocks.txt
 report_macro_paths $reports/route_macro_paths.txt
+set outside [judge_macro_leads $reports/route_macro_leads.txt]
+if {$outside} {
+  error "clock tree: $outside macro clocks outside their lead window, see $reports/route_macro_leads.txt"
+}

@@ -29,4 +29,8 @@ report_design_area > $reports/final_area.txt
 source flow/clock_report.tcl
 report_macro_clocks $reports/final_macro_clocks.txt
 report_macro_paths $reports/final_macro_paths.txt
+set outside [judge_macro_leads $reports/final_macro_leads.txt]
+if {$outside} {
+  error "clock tree: $outside macro clocks outside their lead window, see $reports/final_macro_leads.txt"
+}
 report_register_clocks $reports/final_register_clocks.txt

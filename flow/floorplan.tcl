@@ -17,35 +17,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core of whole sites and rows at the planned utilization, long side west to east
+# sites and rows
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite CoreSite]
   if {$found ne "NULL"} { set site $found }
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+
+# The die, not the core, is the outline at the planned aspect. Its height solves
+# (aspect * h - 2 margin_x) * (h - 2 margin_y) = core area, and rows and sites are rounded down so
+# that the core never falls below the planned utilization.
 set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area * $::env(ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $::env(ASPECT)) / $row_height) * $row_height}]
+set aspect $::env(ASPECT)
+set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
+set constant [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {round(($aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
+if {$core_width * $core_height > $core_area} {
+  set core_width [expr {$core_width - $site_width}]
+}
 
 # the outline frozen with the RTL overrides the one the netlist gives
 if {$::env(CORE_SIZE) ne ""} {
   lassign $::env(CORE_SIZE) core_width core_height
 }
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
+set die_width [expr {$core_right + $margin_x}]
+set die_height [expr {$core_top + $margin_y}]
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 
 set ring_case [expr {$core_width >= $::env(RING_CORE_WIDTH)}]
-set summary [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f, %s" \
+set summary [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f, die %.2f x %.2f um, aspect %.4f, %.0f um2, %s" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$ring_case ? "ring" : "inner pairs"}]]
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] [expr {$ring_case ? "ring" : "inner pairs"}]]
 puts $summary
 
 # tracks on the cells' grid
@@ -134,15 +148,16 @@ if {$ring_case} {
   set kernel_x [expr {$core_right - $slot_height - $spacing - $core_width / 8.0 - $kernel_width}]
   put_pair $kernel(luma) $kernel(chroma) $kernel_x
 } else {
-  # slot pairs 3 and 4 west and east of the window, the kernel pair east of them, equal passes between
-  set spare [expr {$core_width - 2 * $slot_width - $kernel_width - $spacing}]
-  if {$spare < 3 * $spacing} {
+  # Slot pairs 3 and 4 west and east of the window, the kernel pair east of them. Four equal
+  # passes share the band's free width, the one between pair 4 and the kernel pair included, since
+  # the tensor's kernel addresses and the polyphase filters cross the band there.
+  set pass [expr {($core_width - 2 * $slot_width - $kernel_width) / 4.0}]
+  if {$pass < $spacing} {
     error "floorplan: the middle band needs [expr {2 * $slot_width + $kernel_width + 4 * $spacing}] um, the core has $core_width"
   }
-  set pass [expr {$spare / 3.0}]
   set kernel_x [expr {$core_right - $pass - $kernel_width}]
   put_pair $slot(luma3) $slot(chroma3) [expr {$core_left + $pass}]
-  put_pair $slot(luma4) $slot(chroma4) [expr {$kernel_x - $spacing - $slot_width}]
+  put_pair $slot(luma4) $slot(chroma4) [expr {$core_left + 2 * $pass + $slot_width}]
   put_pair $kernel(luma) $kernel(chroma) $kernel_x
 }
 
@@ -194,16 +209,16 @@ foreach first $outlines {
       create_blockage -region [list $low $top $high $other_bottom] -soft
     }
   }
-  if {$left > $core_left && $left - $core_left <= $reach} {
+  if {$left - $core_left > 1e-3 && $left - $core_left <= $reach} {
     create_blockage -region [list $core_left $bottom $left $top] -soft
   }
-  if {$right < $core_right && $core_right - $right <= $reach} {
+  if {$core_right - $right > 1e-3 && $core_right - $right <= $reach} {
     create_blockage -region [list $right $bottom $core_right $top] -soft
   }
-  if {$bottom > $core_bottom && $bottom - $core_bottom <= $reach} {
+  if {$bottom - $core_bottom > 1e-3 && $bottom - $core_bottom <= $reach} {
     create_blockage -region [list $left $core_bottom $right $bottom] -soft
   }
-  if {$top < $core_top && $core_top - $top <= $reach} {
+  if {$core_top - $top > 1e-3 && $core_top - $top <= $reach} {
     create_blockage -region [list $left $top $right $core_top] -soft
   }
 }
