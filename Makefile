@@ -32,7 +32,7 @@ export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_B
 export SLOT_LEAD_LEAST SLOT_LEAD_MOST SLOT_LEAD_HOLD KERNEL_LEAD_LEAST KERNEL_LEAD_MOST KERNEL_LEAD_HOLD
 export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
-.PHONY: all synth floorplan scan pdn global stitch place picture check early ci ci-flow signoff run clean
+.PHONY: all synth floorplan scan pdn global stitch place picture check check-def early ci ci-flow signoff run clean
 .PHONY: cts grt route finish views gds lef liberty route-picture congestion-picture ci-route
 all: place check picture
 
@@ -174,6 +174,10 @@ $(REPORTS)/place.png: $(BUILD)/3_3_place.odb flow/picture.tcl
 # floorplan and scan targets on the placed DEF
 CHECK_DEF ?= $(BUILD)/3_place.def
 check: $(BUILD)/3_3_place.odb
+	$(MAKE) check-def
+
+# the same on the DEF as it stands, where file dates in a copy would make the layout look stale
+check-def: | $(LOGS)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v '^\[INFO'
 	grep -q '^floorplan check: pass' $(LOGS)/check_floorplan.log
 

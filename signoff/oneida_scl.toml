@@ -897,3 +897,24 @@ sources.VSS = [
   ["TopMetal1", 39.06, 1496.88],
   ["TopMetal1", 39.06, 1648.08]
 ]
+
+# the project's own checks, each against a fault of its kind
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/faults/cut_scan_chain.tcl"
+needs = ["build/oneida_scl/6_final.v"]
+command = "make scancheck SCAN_THREADS=1"
+says = "SCAN FAIL 1 of 16 chains"
+
+[[fault]]
+name = "backlog_without_reset"
+patch = "tests/faults/backlog_without_reset.patch"
+command = "make xcheck THREADS=1"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "sram_turned_outward"
+build = "tclsh tests/faults/turn_macro.tcl"
+needs = ["build/oneida_scl/3_place.def"]
+command = "make check-def"
+says = "floorplan check: 1 failed"
