@@ -431,7 +431,7 @@ that the utilization never falls below 56%.
    * - core (5,444 sites by 456 rows)
      - 2,613.12
      - 1,723.68
-     - 4,504,223 um2, 56.18% utilization
+     - 4,504,183 um2, 56.19% utilization
      - 1.516
    * - die
      - 2,653.44
