@@ -315,12 +315,17 @@ cells break rule M1.b of its deck. The finish stage writes the final database, D
      - extraction of the final database
    * - constraints
      - ``oneida_scl_func.sdc``, ``oneida_scl_shift.sdc``
-     - the constraints of each mode as read on the final layout
+     - the constraints of each mode, with the port budgets counted from the mean register clock
+       arrival of each corner (``flow/handoff_sdc.tcl``)
 
 Each timing view is written in a session that loads only its own corner, since with several
 corners loaded a view takes the clock-to-output times of another. Its constraints leave out the
-input drivers, which name cells of the slow library and would be counted into every arc. The
-merge fails if a cell that the design places comes without a layout.
+input drivers, which would be counted into every arc and then again by whatever drives the block
+at the top. The same session measures the registers' clock arrival, from which the hand-off
+constraints take the reference of the port budgets. The merge fails if a cell that the design
+places comes without a layout. ``make release-views`` copies the LEF and the three timing models
+into ``views/``, which is committed, and sign-off proves the committed files equal to the ones
+just built. ``make read-views`` reads them back as chip integration would (``runs/handoff.rst``).
 
 Routing check
 ~~~~~~~~~~~~~

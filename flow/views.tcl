@@ -9,10 +9,40 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
 read_db $::env(BUILD)/6_final.odb
 source $::env(RC_RULES)
 
-# The views' constraints leave out the input drivers, whose cells are named from the slow library
-# and would be counted into every arc of the model.
+# The model's constraints leave out the input drivers, which would be counted into every arc and
+# then again by whatever drives the block at the top.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(BUILD)/6_final.spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_OUTPUT)
+
+# clock arrival at the registers, with the drivers back in as the port budgets see them
+read_sdc $::env(VIEW_DRIVERS)
+set root {}
+foreach iterm [[[[ord::get_db_block] findBTerm vclk] getNet] getITerms] {
+  set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lappend root [expr {([get_property $load arrival_min_rise] + [get_property $load arrival_max_rise]) / 2.0}]
+}
+set early {}
+set late {}
+set middle {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+  set register [get_pins [$inst getName]/CLK]
+  set low [get_property $register arrival_min_rise]
+  set high [get_property $register arrival_max_rise]
+  lappend early $low
+  lappend late $high
+  lappend middle [expr {($low + $high) / 2.0}]
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set report [open $::env(VIEW_CLOCKS) w]
+puts $report [format "%s registers %d root %.3f early %.3f late %.3f mean %.3f min %.3f max %.3f" $corner \
+  [llength $middle] [mean $root] [mean $early] [mean $late] [mean $middle] \
+  [tcl::mathfunc::min {*}$middle] [tcl::mathfunc::max {*}$middle]]
+close $report

@@ -898,6 +898,15 @@ sources.VSS = [
   ["TopMetal1", 39.06, 1648.08]
 ]
 
+# released abstract and timing models, made by make views and copied by make release-views
+[[rebuilt]]
+committed = "views/oneida_scl.lef"
+built = "build/oneida_scl/handoff/oneida_scl.lef"
+
+[[rebuilt]]
+committed = "views/oneida_scl_*.lib"
+built = "build/oneida_scl/handoff/oneida_scl_*.lib"
+
 # the project's own checks, each against a fault of its kind
 [[fault]]
 name = "scan_chain_cut"
