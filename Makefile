@@ -18,6 +18,7 @@ include flow/config.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include tools/mutants.mk
 
 export DESIGN DIRECTIONS BUILD THREADS RTL_FILES REPORTS
 export TECH_LEF SC_LEF LIB_SLOW LIB_FAST MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_RULES
