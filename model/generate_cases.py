@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import os
 import random
@@ -215,6 +216,7 @@ class Timeline:
         self.opened_at = {}
         self.taken = {}
         self.starts = []
+        self.unready_starts = []
         self.lines = []
         self.ignored = []
         self.ambiguous = []
@@ -402,6 +404,8 @@ class Timeline:
                             previous = (frames[source].settings["OUT_WIDTH"], frames[source].settings["OUT_HEIGHT"])
                             if waiting is not None:
                                 open_at = t + OPEN_DELAY
+                        if source is None:
+                            self.unready_starts.append(t)
                         output = {"source": source, "width": previous[0], "height": previous[1], "y": 0,
                                   "ended": False, "number": output_number}
                     if output is not None and not output["ended"] and output["y"] < output["height"]:
@@ -509,6 +513,13 @@ class Timeline:
             drained = position >= len(items) and shown is None
             if drained and t > last_strobe_cycle + 1 and flight is None:
                 break
+
+            # nothing changes between strobes once the queue has drained and no line or hold is running
+            if drained and flight is None and not kernel_hold and waiting is None and t > pad_until \
+                    and t >= reset_end and t not in strobes:
+                following = bisect.bisect_left(self.strobes, t)
+                if following < len(self.strobes) and self.strobes[following] > t:
+                    t = self.strobes[following]
             if t > max(last_strobe_cycle, last_accept, reset_end) + 60000:
                 break
 
@@ -565,7 +576,9 @@ class Case:
         self.rng = random.Random(seed)
         self.dma = []
         self.strobes = []
+        self.held = {}
         self.strobe_lines = []
+        self.free = set()
         self.frame_count = 0
         self.positions = {}
         self.marks = {}
@@ -645,6 +658,18 @@ class Case:
         self.strobes.append(cycle)
         self.strobe_lines.append(f"S {cycle}")
 
+    # vtg_line_start high for several cycles, of which only the first counts
+    def held_strobe(self, cycle, length):
+        self.strobes.append(cycle)
+        self.held[cycle] = length
+        self.strobe_lines.append(f"H {cycle} {length}")
+
+    def high_cycles(self):
+        cycles = set(self.strobes)
+        for first, length in self.held.items():
+            cycles.update(range(first, first + length))
+        return cycles
+
     def train(self, first, period, count):
         self.strobes.extend(first + period * index for index in range(count))
         self.strobe_lines.append(f"T {first} {period} {count}")
@@ -658,7 +683,7 @@ class Case:
         return last + max(2 * gap, period) + 5
 
     def plan(self):
-        return Timeline(self.items(), self.strobes)
+        return Timeline(self.items(), self.high_cycles())
 
     def items(self):
         return [item for item in self.dma if item[0] in "BIAVR"]
@@ -705,7 +730,9 @@ class Case:
             problems.append(f"frame starts during a line at {timeline.lost_starts}")
         if len(timeline.ignored) != self.ignored:
             problems.append(f"{len(timeline.ignored)} strobes ignored, {self.ignored} intended")
-        adjacent = [cycle for cycle in self.strobes if cycle + 1 in set(self.strobes)]
+        ordered = sorted(self.strobes)
+        adjacent = [first for first, second in zip(ordered, ordered[1:])
+                    if second <= first + self.held.get(first, 1)]
         if adjacent or len(set(self.strobes)) != len(self.strobes):
             problems.append(f"strobes in adjacent or equal cycles at {adjacent}")
         if timeline.watchdog:
@@ -729,6 +756,8 @@ class Case:
             if status == "never":
                 problems.append(f"line {key} at {line['strobe']} reads a row that never completes")
                 continue
+            if key in self.free:
+                continue
             black = status in ("underrun", "discarded")
             if black != (key in self.black):
                 problems.append(f"line {key} at {line['strobe']} is {status} (margin {line['margin']})")
@@ -743,7 +772,8 @@ class Case:
                 problems.append(f"frame {frame} sends {sent.get(frame, 0)} of {height} lines")
 
         for first, last in timeline.kernel_windows:
-            active = [line["strobe"] for line in timeline.lines] + timeline.starts
+            active = [line["strobe"] for line in timeline.lines if line["status"] != "unready"]
+            active += [start for start in timeline.starts if start not in timeline.unready_starts]
             met = sorted(cycle for cycle in active if first - SAFE <= cycle <= last + SAFE)
             if met:
                 problems.append(f"kernel writes {first} to {last} meet the strobe at {met[0]}")
@@ -779,6 +809,7 @@ class Case:
         stream = model.run_stream(model.read_stim(stim_path), directions)
         expect = [HEADER, f"# DIRECTIONS {directions}"] + model.expect_lines(stream, directions)
         black = [f"K {frame} {line}" for frame, line in sorted(self.black)]
+        black += [f"W {frame} {line}" for frame, line in sorted(self.free)]
         expect[-1:-1] = black
         with open(os.path.join(folder, self.name + ".expect"), "w") as handle:
             handle.write("\n".join(expect) + "\n")
@@ -787,8 +818,10 @@ class Case:
     def summary(self):
         lines = self.timeline.lines
         image = sum(1 for line in lines if line["status"] == "image")
+        free = sum(1 for line in lines if (line["source"], line["y"]) in self.free)
+        black = sum(1 for line in lines if line["status"] != "image" and (line["source"], line["y"]) not in self.free)
         return {"cycles": self.end, "frames": len(self.timeline.frames), "lines": len(lines), "image": image,
-                "black": len(lines) - image, "ignored": len(self.timeline.ignored),
+                "black": black, "free": free, "ignored": len(self.timeline.ignored),
                 "starts": len(self.timeline.starts), "err_input": self.timeline.stream.input_errors}
 
 
@@ -967,9 +1000,46 @@ def kernels(case):
                 ALIAS_T1=150, ALIAS_T2=450, ALIAS_T3=1200)
     frames.append(case.frame(Picture(64, 9, 407)))
 
+    # Reloads of the luma kernels of bandwidth 0, each sent during the last line of a frame and held
+    # until that output frame ends, with an unready frame starting 0 to 16 cycles after the planned end
+    # of the line.
+    # Black lines read no kernel, so the reload may meet them. The frame after a reload comes only
+    # once the unready frame has ended and the reload has had time to finish.
+    sweep_period = 64
+    sweep_width = 32
+    offsets = (0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 16)
+    case.packet(SRC_WIDTH=sweep_width, SRC_HEIGHT=5, OUT_WIDTH=sweep_width, OUT_HEIGHT=2, ORIGIN_X=4, ORIGIN_Y=1,
+                FRAC_X=0x2000, FRAC_Y=0x4000, STEP_X=0x9000, STEP_Y=0xC000, ALIAS_T1=8191, ALIAS_T2=8191,
+                ALIAS_T3=8191)
+    sweep = []
+    reload = len(offsets) * [None]
+    for number in range(len(offsets) + 1):
+        if number:
+            case.mark(("reloaded", number))
+        sweep.append(case.frame(Picture(sweep_width, 5, 410 + number)))
+        if number < len(offsets):
+            case.mark(("reload", number))
+            table = random_table(rng)
+            reload[number] = [(index, 0)] + [(data, kernel_data(table[half >> 1][2 * (half & 1):2 * (half & 1) + 2])
+                                              & 0xFFFFFF) for half in range(128)]
+            case.packet(*reload[number])
+
     case.warmup(300, period)
     for frame in frames:
         case.output(frame, period)
+
+    for number, offset in enumerate(offsets):
+        start = case.output(sweep[number], sweep_period)
+        case.place(("reload", number), ("A", start + sweep_period))
+        case.strobe(start + sweep_period + 2)
+        case.ignored += 1
+        unready = start + sweep_period + LATENCY + sweep_width + offset
+        case.train(unready, sweep_period, 2)
+        case.intended.append(unready)
+        case.unready += 2
+        case.place(("reloaded", number + 1),
+                   ("A", unready + 2 * sweep_period + LATENCY + sweep_width + len(reload[number]) + MARGIN))
+    case.output(sweep[-1], sweep_period)
     case.input_errors = 0
 
 
@@ -1134,11 +1204,13 @@ def stalls(case):
 
 
 # strobes: the needed row's last beat from 30 cycles before to 30 after the strobe, mid-frame and at
-# frame starts, then early, late and idle strobes and a frame start with nothing pending
+# frame starts, held strobes, short rows whose padding ends near the strobe, early, late and idle
+# strobes, a frame start with nothing pending, and a strobe gap past the 20-bit limit
 def strobes(case):
     period = 160
     width = 64
     marks = {}
+    pads = width // 2 - 2
 
     # mid-frame at 1x
     deltas = (-30, -20, -10, -5, -3, -2, -1, 0, 1, 2, 3, 5, 10, 20, 30)
@@ -1157,9 +1229,31 @@ def strobes(case):
         marks[frame] = [(0, delta)]
         case.frame(Picture(width, 6, 810 + number), before={(3, 31): [("MARK", (frame, 0))]})
 
+    # two frames for held strobes
+    case.packet(SRC_HEIGHT=9, OUT_HEIGHT=6, FRAC_X=0x3000)
+    held = case.frame(Picture(width, 9, 840))
+    case.packet(SRC_HEIGHT=7, OUT_HEIGHT=4, FRAC_X=0x7000)
+    case.frame(Picture(width, 7, 841))
+
+    # Rows of two beats, padded for 30 cycles, whose last beat comes from 60 cycles before to 5 after
+    # the strobe of the line that needs them. Only the testbench can decide the lines in between. The
+    # DMA idles after each short row, so that s_axis_tready rises as soon as the padding allows.
+    padded_deltas = (-60, -48, -46, -40, -34, -33, -32, -31, -30, -25, -15, -8, -3, -2, -1, 0, 5)
+    lines = len(padded_deltas) + 1
+    case.packet(SRC_HEIGHT=lines + 3, OUT_HEIGHT=lines, FRAC_X=0x5000, FRAC_Y=0)
+    padded = case.frame_count
+    before = {(y + 3, 1): [("MARK", (padded, y))] for y in range(1, lines)}
+    before.update({(y + 4, 0): [("I", pads + 10)] for y in range(1, lines - 1)})
+    case.frame(Picture(width, lines + 3, 850), lengths={y + 3: 2 for y in range(1, lines)}, before=before)
+
     # a frame for early, late and idle strobes
     case.packet(SRC_HEIGHT=8, OUT_HEIGHT=5, FRAC_Y=0x4000)
     idle = case.frame(Picture(width, 8, 830))
+
+    # a frame sent only after the pending bank has been empty at a frame start
+    case.mark("after unready")
+    case.packet(SRC_HEIGHT=6, OUT_HEIGHT=3, FRAC_X=0x6000, FRAC_Y=0x2000)
+    saturated = case.frame(Picture(width, 6, 860))
 
     case.warmup(300, period)
     for frame, placed in marks.items():
@@ -1171,6 +1265,33 @@ def strobes(case):
             if delta > -2:
                 case.black.add((frame, y))
 
+    # Only rising edges count, for lines and for the gaps. Line 4 comes 230 cycles after a 160-cycle
+    # gap, and is no frame start, though counting from the falling edges of strobes held for 101
+    # cycles would make it one. The next frame start comes 245 cycles after a 160-cycle gap, which
+    # the falling edges would not make a frame start. The last line has a second rising edge two
+    # cycles after the first, which is ignored.
+    start = max(case.earliest_start(period), case.plan().ready(held) + 2 + MARGIN)
+    case.intended.append(start)
+    strobe = start
+    for gap, length in ((0, 4), (period, 2), (period, 101), (period, 101), (230, 1), (period, 101),
+                        (245, 1), (period, 130), (period, 40), (period, 1)):
+        strobe += gap
+        case.held_strobe(strobe, length)
+    case.intended.append(strobe - 3 * period)
+    case.strobe(strobe + 2)
+    case.ignored += 1
+
+    # padded rows
+    start = max(case.earliest_start(period), case.plan().ready(padded) + 2 + MARGIN)
+    case.train(start, period, lines)
+    case.intended.append(start)
+    for y, delta in enumerate(padded_deltas, start=1):
+        case.place((padded, y), ("A", start + y * period + delta))
+        if delta >= -2:
+            case.black.add((padded, y))
+        elif delta > -(pads + 2 + SAFE):
+            case.free.add((padded, y))
+
     # normal, early, normal, late and normal strobes, then two idle strobes after the last line
     start = max(case.earliest_start(period), case.plan().ready(idle) + 2 + MARGIN)
     case.intended.append(start)
@@ -1181,10 +1302,18 @@ def strobes(case):
         case.strobe(strobe)
 
     # a frame start with the pending bank empty: black lines with the last frame's settings
-    case.train(strobe + 2 * period, period, 6)
-    case.intended.append(strobe + 2 * period)
+    unready = strobe + 2 * period
+    case.train(unready, period, 6)
+    case.intended.append(unready)
     case.unready = 5
-    case.input_errors = 0
+    case.place("after unready", ("A", unready + period))
+
+    # The gap saturates at 2^20 - 1, so this strobe starts a frame and the next, a period later, does
+    # not. A gap that wrapped to 37 cycles would do the opposite.
+    start = unready + 5 * period + (1 << 20) + 37
+    case.train(start, period, 3)
+    case.intended.append(start)
+    case.input_errors = lines - 1
 
 
 # interval: 2x and 8x frames of 24 active lines and one blanking line period, the 1080p60 proportion,
@@ -1319,7 +1448,7 @@ def main():
 
     os.makedirs(arguments.output, exist_ok=True)
     total = 0
-    print(f"{'run':10s} {'cycles':>7s} {'frames':>6s} {'starts':>6s} {'lines':>5s} {'black':>5s} "
+    print(f"{'run':10s} {'cycles':>7s} {'frames':>6s} {'starts':>6s} {'lines':>5s} {'black':>5s} {'free':>4s} "
           f"{'ignored':>7s} {'err_input':>9s}")
     for number, scenario in enumerate(SCENARIOS):
         if arguments.only and scenario.__name__ not in arguments.only:
@@ -1331,7 +1460,8 @@ def main():
         figures = case.summary()
         total += figures["cycles"]
         print(f"{case.name:10s} {figures['cycles']:7d} {figures['frames']:6d} {figures['starts']:6d} "
-              f"{figures['lines']:5d} {figures['black']:5d} {figures['ignored']:7d} {figures['err_input']:9d}")
+              f"{figures['lines']:5d} {figures['black']:5d} {figures['free']:4d} {figures['ignored']:7d} "
+              f"{figures['err_input']:9d}")
         if arguments.lines:
             for line in case.timeline.lines:
                 print(f"    {line['strobe']:7d} frame {line['source']} line {line['y']} {line['status']} "

@@ -443,7 +443,7 @@ def read_stim(path):
                 continue
             if fields[0] == "B":
                 items.append(("B", int(fields[1], 16), int(fields[2], 16), int(fields[3], 16)))
-            elif fields[0] in "IAVSTRE":
+            elif fields[0] in "IAVSHTRE":
                 items.append((fields[0],) + tuple(int(field) for field in fields[1:]))
             else:
                 raise ValueError(f"{path}: unknown line: {text.strip()}")

@@ -111,12 +111,13 @@ module oneida_scl_tb;
   string       test_name;
   bit          trace;
   dma_item_t   dma_queue[$];
-  int          strobe_cycles[$];
+  longint      strobe_pulses[$];
   int          end_cycle = -1;
   frame_t      frames[$];
   logic [15:0] pixels[$];
   int          expected_input_pulses = -1;
   bit          planned_black[longint];
+  bit          free_lines[longint];
 
   // outcome
   int    failures = 0;
@@ -144,6 +145,11 @@ module oneida_scl_tb;
       return 1'b1;
     end
     return word.getc(0) == "#";
+  endfunction
+
+  // a strobe pulse as its first cycle and length, which sorts by the first cycle
+  function automatic longint pulse(int first, int length);
+    return (longint'(first) << 32) | longint'(length);
   endfunction
 
   task automatic load_stimulus(string path);
@@ -202,14 +208,20 @@ module oneida_scl_tb;
         if (count != 2 || first < 0) begin
           abandon($sformatf("%s:%0d: bad strobe", path, number));
         end
-        strobe_cycles.push_back(first);
+        strobe_pulses.push_back(pulse(first, 1));
+      end else if (word == "H") begin
+        count = $sscanf(text, "%s %d %d", word, first, second);
+        if (count != 3 || first < 0 || second < 1) begin
+          abandon($sformatf("%s:%0d: bad held strobe", path, number));
+        end
+        strobe_pulses.push_back(pulse(first, second));
       end else if (word == "T") begin
         count = $sscanf(text, "%s %d %d %d", word, first, second, third);
         if (count != 4 || first < 0 || second <= 0 || third < 0) begin
           abandon($sformatf("%s:%0d: bad strobe train", path, number));
         end
         for (int index = 0; index < third; index++) begin
-          strobe_cycles.push_back(first + index * second);
+          strobe_pulses.push_back(pulse(first + index * second, 1));
         end
       end else if (word == "E") begin
         count = $sscanf(text, "%s %d", word, first);
@@ -225,7 +237,7 @@ module oneida_scl_tb;
     if (end_cycle < 0) begin
       abandon($sformatf("%s has no E line", path));
     end
-    strobe_cycles.sort();
+    strobe_pulses.sort();
   endtask
 
   // pixel lines are split by hand, because $sscanf in Verilator gives -1 for a line shorter than its format
@@ -330,6 +342,13 @@ module oneida_scl_tb;
           abandon($sformatf("%s:%0d: bad black line", path, number));
         end
         planned_black[row_key(fields[0], fields[1])] = 1'b1;
+      end else if (word == "W") begin
+        count = $sscanf(text, "%s %d %d", word, fields[0], fields[1]);
+        if (count != 3 || fields[0] < 0 || fields[0] >= frames.size() || fields[1] < 0
+            || fields[1] >= frames[fields[0]].height) begin
+          abandon($sformatf("%s:%0d: bad free line", path, number));
+        end
+        free_lines[row_key(fields[0], fields[1])] = 1'b1;
       end else if (word == "N") begin
         count = $sscanf(text, "%s %d", word, expected_input_pulses);
         if (count != 2 || expected_input_pulses < 0) begin
@@ -445,15 +464,20 @@ module oneida_scl_tb;
 
   // timing generator
   int strobe_index = 0;
+  int strobe_until = -1;
 
   task automatic drive_strobe();
-    bit high;
-    high = 1'b0;
-    while (strobe_index < strobe_cycles.size() && strobe_cycles[strobe_index] <= cycle) begin
-      high |= strobe_cycles[strobe_index] == cycle;
+    int first;
+    int last;
+    while (strobe_index < strobe_pulses.size() && int'(strobe_pulses[strobe_index] >> 32) <= cycle) begin
+      first = int'(strobe_pulses[strobe_index] >> 32);
+      last = first + int'(strobe_pulses[strobe_index] & 32'hFFFFFFFF) - 1;
+      if (last > strobe_until) begin
+        strobe_until = last;
+      end
       strobe_index++;
     end
-    vtg_line_start = high;
+    vtg_line_start = cycle <= strobe_until;
   endtask
 
   // shadow bank, mirrored from accepted register writes
@@ -534,9 +558,12 @@ module oneida_scl_tb;
   int     rows_done[$];
   bit     closed_early[$];
   bit     frame_taken[$];
+  int     frame_taken_cycle[$];
+  int     frame_output_end[$];
   bit     frame_lost[$];
   int     short_row_tlast[longint];
   int     ready_rises[$];
+  int     ready_falls[$];
   int     boundary_cycle = -1;
 
   // causes of err_input in stream order; a beat that may wait inside the block behind the one
@@ -547,6 +574,10 @@ module oneida_scl_tb;
   int     hold_ahead_cycle = -1;
   bit     beat_behind;
 
+  // the first KERNEL_DATA write that is still held, and the frames whose first beat came before it
+  int     kernel_cycle = -1;
+  int     kernel_frames = 0;
+
   // output side state
   bit     output_active;
   int     output_source;
@@ -554,6 +585,12 @@ module oneida_scl_tb;
   int     output_width;
   int     output_height;
   int     output_line;
+  int     output_strobes[$];
+  int     previous_source;
+  int     previous_width;
+  int     previous_height;
+  int     previous_strobes[$];
+  int     previous_cut;
   int     output_frames = 0;
   int     strobes_seen;
   int     last_strobe;
@@ -576,6 +613,7 @@ module oneida_scl_tb;
   int lines_sent = 0;
   int lines_black = 0;
   int lines_either = 0;
+  int lines_sent_black = 0;
   int strobes_ignored = 0;
   int input_pulses = 0;
 
@@ -676,6 +714,8 @@ module oneida_scl_tb;
     rows_done.push_back(0);
     closed_early.push_back(1'b0);
     frame_taken.push_back(1'b0);
+    frame_taken_cycle.push_back(-1);
+    frame_output_end.push_back(-1);
     frame_lost.push_back(1'b0);
     input_frame = frame;
     input_beats = 1;
@@ -690,8 +730,10 @@ module oneida_scl_tb;
     end
   endtask
 
-  // slots that must still hold a complete stored row: every row of a frame no output frame has
-  // taken, and the rows that a line not yet strobed reads
+  // slots that must still hold a complete stored row at a cycle: every row of a frame no output frame
+  // has taken, and for an output frame every row from n - 1 of the first line whose rows the block
+  // has not yet freed, with its last complete row, until its last line is freed or the next frame
+  // start is seen
   function automatic int rows_held(int frame, int from_row);
     int low;
     int high;
@@ -700,9 +742,38 @@ module oneida_scl_tb;
     return high >= low ? high - low + 1 : 0;
   endfunction
 
-  function automatic int slots_held();
-    int     held;
+  function automatic int output_rows(int frame, int width, int height, ref int strobes[$], input int cut, input int at);
+    int     freed;
+    int     from_row;
+    int     last;
     longint position;
+    if (frame < 0 || frames[frame].discarded != 0) begin
+      return 0;
+    end
+    if (cut >= 0 && at > cut + 1) begin
+      return 0;
+    end
+
+    // rows below n - 1 of the next line are freed at the edge after a line's last pixel
+    freed = 0;
+    while (latency_fixed >= 0 && freed < strobes.size() && strobes[freed] + latency_fixed + width < at) begin
+      freed++;
+    end
+    if (freed >= height) begin
+      return 0;
+    end
+    position = longint'(frames[frame].origin_y) * 65536 + frames[frame].frac_y
+               + longint'(freed) * frames[frame].step_y;
+    from_row = int'(position >>> 16) - 1;
+    last = rows_done[frame] - 1 < frames[frame].r_hi ? rows_done[frame] - 1 : frames[frame].r_hi;
+    if (last >= frames[frame].r_lo && last < from_row) begin
+      return 1;
+    end
+    return rows_held(frame, from_row);
+  endfunction
+
+  function automatic int slots_held(int at);
+    int held;
     held = 0;
     if (input_frame >= 0 && input_frame != waiting_frame && !frame_taken[input_frame]) begin
       held += rows_held(input_frame, 0);
@@ -710,20 +781,48 @@ module oneida_scl_tb;
     if (pending_frame >= 0 && pending_frame != input_frame && !frame_taken[pending_frame]) begin
       held += rows_held(pending_frame, 0);
     end
-    if (output_active && output_source >= 0 && !output_discarded) begin
-      position = longint'(frames[output_source].origin_y) * 65536 + frames[output_source].frac_y
-                 + longint'(output_line) * frames[output_source].step_y;
-      held += rows_held(output_source, int'(position >>> 16) - 1);
+    if (output_source >= 0 && !output_discarded) begin
+      held += output_rows(output_source, output_width, output_height, output_strobes, -1, at);
+    end
+    if (previous_source >= 0) begin
+      held += output_rows(previous_source, previous_width, previous_height, previous_strobes, previous_cut, at);
     end
     return held;
   endfunction
 
   task automatic check_slot(beat_t beat, int frame, int row);
     int held;
-    held = slots_held();
+    held = slots_held(beat.cycle);
     if (held >= SLOTS) begin
       report($sformatf("beat accepted at cycle %0d for stored row %0d of frame=%0d while %0d rows hold every slot",
                        beat.cycle, row, frame, held));
+    end
+  endtask
+
+  // a KERNEL_DATA write and the beats after it wait until every frame whose first beat came before it
+  // has been taken and its output frame has ended
+  task automatic check_kernel_hold(beat_t beat);
+    bit held;
+    held = 1'b0;
+    for (int frame = 0; frame < kernel_frames; frame++) begin
+      if (frames[frame].discarded != 0 || frame_lost[frame]) begin
+        continue;
+      end
+      if (frame_taken_cycle[frame] < 0 || frame_taken_cycle[frame] > beat.cycle) begin
+        report($sformatf("beat accepted at cycle %0d behind the KERNEL_DATA write at cycle %0d while frame=%0d waits in the pending bank",
+                         beat.cycle, kernel_cycle, frame));
+        held = 1'b1;
+        break;
+      end
+      if (frame_output_end[frame] < 0 || frame_output_end[frame] >= beat.cycle) begin
+        report($sformatf("beat accepted at cycle %0d behind the KERNEL_DATA write at cycle %0d while the output frame of frame=%0d is in progress",
+                         beat.cycle, kernel_cycle, frame));
+        held = 1'b1;
+        break;
+      end
+    end
+    if (!held) begin
+      kernel_cycle = -1;
     end
   endtask
 
@@ -736,6 +835,9 @@ module oneida_scl_tb;
     boundary_cycle = -1;
     beat_behind = hold_ahead_cycle == beat.cycle - 1;
     hold_ahead_cycle = -1;
+    if (kernel_cycle >= 0 && beat.cycle > kernel_cycle + 1) begin
+      check_kernel_hold(beat);
+    end
     if (dropping) begin
       if (!beat.tuser[0]) begin
         return;
@@ -761,6 +863,10 @@ module oneida_scl_tb;
       end
       if (beat.data[31:24] == 8'h11) begin
         hold_ahead_cycle = beat.cycle;
+        if (kernel_cycle < 0) begin
+          kernel_cycle = beat.cycle;
+          kernel_frames = frames_seen;
+        end
       end
       if (beat.tlast) begin
         boundary_cycle = beat.cycle;
@@ -770,6 +876,7 @@ module oneida_scl_tb;
       begin_frame(beat);
     end else if (input_frame >= 0) begin
       if (!(input_beats == 0 && after_boundary) && input_frame != waiting_frame
+          && (!frame_taken[input_frame] || (input_frame == output_source && output_active))
           && rows_done[input_frame] >= frames[input_frame].r_lo
           && rows_done[input_frame] <= frames[input_frame].r_hi) begin
         check_slot(beat, input_frame, rows_done[input_frame]);
@@ -794,6 +901,7 @@ module oneida_scl_tb;
   function automatic int row_state(int frame, int row, int strobe);
     longint key;
     int     tlast_cycle;
+    int     ready;
     if (rows_done[frame] <= row) begin
       return LINE_BLACK;
     end
@@ -802,24 +910,46 @@ module oneida_scl_tb;
       return LINE_IMAGE;
     end
 
-    // padding ends before TREADY rises again, so only a window is known
+    // s_axis_tready is low while the padding is written, from the second cycle after the last beat on,
+    // so the padding has ended by the cycle before s_axis_tready is next seen high
     tlast_cycle = short_row_tlast[key];
     if (tlast_cycle + 1 > strobe - 2) begin
       return LINE_BLACK;
     end
-    foreach (ready_rises[index]) begin
-      if (ready_rises[index] >= tlast_cycle + 2) begin
-        return ready_rises[index] - 1 <= strobe - 2 ? LINE_IMAGE : LINE_EITHER;
-      end
+    ready = first_ready(tlast_cycle + 2);
+    if (ready >= 0 && ready - 1 <= strobe - 2) begin
+      return LINE_IMAGE;
     end
     return LINE_EITHER;
   endfunction
 
-  task automatic begin_output_frame();
+  // first cycle from the given one on in which s_axis_tready was seen high, or -1
+  function automatic int first_ready(int from);
+    foreach (ready_rises[index]) begin
+      if (index >= ready_falls.size() || ready_falls[index] > from) begin
+        return ready_rises[index] > from ? ready_rises[index] : from;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic begin_output_frame(int strobe);
     output_frames++;
     if (stall_cycles > 0) begin
       stall_frame_starts++;
     end
+
+    // the frame start ends the output frame before it
+    if (output_source >= 0 && frame_output_end[output_source] < 0) begin
+      frame_output_end[output_source] = strobe;
+    end
+    previous_source = output_discarded ? -1 : output_source;
+    previous_width = output_width;
+    previous_height = output_height;
+    previous_strobes = output_strobes;
+    previous_cut = strobe;
+    output_strobes.delete();
+
     output_active = 1'b1;
     output_line = 0;
     output_discarded = 1'b0;
@@ -829,6 +959,7 @@ module oneida_scl_tb;
       output_width = frames[pending_frame].width;
       output_height = frames[pending_frame].height;
       frame_taken[pending_frame] = 1'b1;
+      frame_taken_cycle[pending_frame] = strobe;
       pending_frame = -1;
       promote_waiting();
       taken_start_strobes.push_back(strobe_total);
@@ -870,6 +1001,7 @@ module oneida_scl_tb;
     lines_black += line.kind == LINE_BLACK;
     lines_either += line.kind == LINE_EITHER;
     output_line++;
+    output_strobes.push_back(strobe);
     if (output_line >= output_height) begin
       output_active = 1'b0;
     end
@@ -899,7 +1031,7 @@ module oneida_scl_tb;
       return;
     end
     if (frame_start) begin
-      begin_output_frame();
+      begin_output_frame(strobe);
     end
     if (output_active) begin
       send_line(strobe);
@@ -932,6 +1064,12 @@ module oneida_scl_tb;
     output_width = 1920;
     output_height = 1080;
     output_line = 0;
+    output_strobes.delete();
+    previous_source = -1;
+    previous_strobes.delete();
+    previous_cut = -1;
+    kernel_cycle = -1;
+    kernel_frames = 0;
     strobes_seen = 0;
     last_strobe = 0;
     previous_gap = 0;
@@ -994,6 +1132,10 @@ module oneida_scl_tb;
   task automatic check_plan(line_t line, bit black);
     longint key;
     key = row_key(line.source, line.line);
+    if (free_lines.exists(key)) begin
+      free_lines.delete(key);
+      return;
+    end
     if (black != planned_black.exists(key)) begin
       report($sformatf("%s is sent %s, planned %s", line_name(line), black ? "black" : "with the image",
                        black ? "with the image" : "black"));
@@ -1032,6 +1174,7 @@ module oneida_scl_tb;
         latency_most = latency;
       end
       line_black = line.kind == LINE_BLACK || (line.kind == LINE_EITHER && err_underrun === 1'b1);
+      lines_sent_black += line_black;
       if (line.source >= 0) begin
         check_plan(line, line_black);
       end
@@ -1046,6 +1189,9 @@ module oneida_scl_tb;
     check_pixel(line, line_black);
     pixel_index++;
     if (pixel_index == line.width) begin
+      if (line.source >= 0 && line.line == frames[line.source].height - 1 && frame_output_end[line.source] < 0) begin
+        frame_output_end[line.source] = cycle;
+      end
       if (line.width == 1920 && cycle - line.strobe > line_cycles_most) begin
         line_cycles_most = cycle - line.strobe;
       end
@@ -1121,6 +1267,10 @@ module oneida_scl_tb;
       end
       reset_low_cycles++;
       reset_model();
+      if (ready_previous) begin
+        ready_falls.push_back(cycle);
+        ready_previous = 1'b0;
+      end
       release_cycle = cycle + 3;
       stall_cycles = 0;
       stall_frame_starts = 0;
@@ -1147,6 +1297,9 @@ module oneida_scl_tb;
     end
     if (s_axis_tready === 1'b1 && !ready_previous) begin
       ready_rises.push_back(cycle);
+    end
+    if (s_axis_tready !== 1'b1 && ready_previous) begin
+      ready_falls.push_back(cycle);
     end
     ready_previous = s_axis_tready === 1'b1;
     if (s_axis_tvalid && !accepted) begin
@@ -1204,6 +1357,9 @@ module oneida_scl_tb;
     foreach (planned_black[key]) begin
       report($sformatf("planned black line=%0d of frame=%0d was not sent", key % 4096, key / 4096), 1'b1);
     end
+    foreach (free_lines[key]) begin
+      report($sformatf("line=%0d of frame=%0d, left to the testbench, was not sent", key % 4096, key / 4096), 1'b1);
+    end
     foreach (cause_cycles[index]) begin
       report($sformatf("no err_input for the %s at cycle %0d", cause_names[index], cause_cycles[index]), 1'b1);
     end
@@ -1221,7 +1377,7 @@ module oneida_scl_tb;
       if (latency_most > LATENCY_LIMIT) begin
         report($sformatf("latency %0d exceeds %0d", latency_most, LATENCY_LIMIT), 1'b1);
       end
-    end else if (strobe_cycles.size() > 0) begin
+    end else if (strobe_pulses.size() > 0) begin
       $display("no line was sent, so no latency was measured");
     end
 
@@ -1263,8 +1419,8 @@ module oneida_scl_tb;
       end
     end
 
-    $display("SUMMARY test=%s cycles=%0d frames=%0d output_frames=%0d lines=%0d black=%0d either=%0d ignored=%0d err_input=%0d mismatches=%0d",
-             test_name, cycle, frames_seen, output_frames, lines_sent, lines_black, lines_either,
+    $display("SUMMARY test=%s cycles=%0d frames=%0d output_frames=%0d lines=%0d black=%0d either=%0d sent_black=%0d ignored=%0d err_input=%0d mismatches=%0d",
+             test_name, cycle, frames_seen, output_frames, lines_sent, lines_black, lines_either, lines_sent_black,
              strobes_ignored, input_pulses, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
