@@ -72,18 +72,275 @@ drops the rest of any frame or packet that was in progress and waits for the fir
 next frame or packet. Kernel tables hold linear-interpolation kernels after a reset, so the
 driver must reload them.
 
-Test
-----
+Hand-off
+--------
 
-``scan_mode`` is high for the whole of a scan test and bypasses the reset synchronizer, so
-``vrst_n`` reaches the flip-flops directly. ``scan_en`` selects shift and also enables every
-clock gate. Shift runs at 50 MHz on ``vclk``. The sixteen chains run from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge. Both ``scan_en`` and ``scan_mode`` must be low in functional
-operation. The SRAMs are not in the chains and their built-in self-test inputs are tied off.
+The block is handed off as the views below. ``make views`` builds them from the routed database,
+and ``make release-views`` copies the abstract and the timing models into ``views/``, where they
+are kept with the design. ``make read-views`` reads every view back as an integration flow would.
+The figures of this section come from the layout at 1.5:1 (die 2653.44 by 1769.04 um) of the
+release run (Oneida-SCL run records, Release 1.0), the pins and straps from the read-back's LEF report (``read_views/lef.txt``
+in the build folder) and the clock arrivals from the report that each model's session writes
+(``reports/handoff_clocks_CORNER.txt``). They are renewed with every layout. The run record
+"Hand-off views" compares the models with flat timing of the netlist.
 
-Power
------
+Views
+~~~~~
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 is left to the
-SoC, whose straps cross the block's TopMetal1 straps and connect to them by vias. The static IR
-drop budget inside the block is 3% of each rail at the typical corner's 1.2 V, which is 36 mV.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+     - Estimates and limits
+   * - layout
+     - ``oneida_scl.gds``
+     - none
+     - the kit's cell and SRAM layouts merged in
+   * - abstract
+     - ``oneida_scl.lef``
+     - none
+     - none
+   * - timing model
+     - ``oneida_scl_slow.lib``
+     - slow_1p08V_125C, SRAMs at slow_1p08V_125C
+     - nominal parasitics (see below)
+   * - timing model
+     - ``oneida_scl_typ.lib``
+     - typ_1p20V_25C, SRAMs at typ_1p20V_25C
+     - nominal parasitics
+   * - timing model
+     - ``oneida_scl_fast.lib``
+     - fast_1p32V_m40C, SRAMs at fast_1p32V_m55C
+     - SRAM arcs are an estimate, because the kit has no -40 C view of its SRAMs
+   * - netlist
+     - ``oneida_scl.v``
+     - none
+     - scan chains stitched, filler cells left out
+   * - parasitics
+     - ``oneida_scl.spef``
+     - one extraction for every corner
+     - nominal parasitics
+   * - constraints
+     - ``oneida_scl_func.sdc``
+     - func, at each corner
+     - none
+   * - constraints
+     - ``oneida_scl_shift.sdc``
+     - shift, at each corner
+     - none
+
+Each model is one cell, ``oneida_scl``, characterized with ``scan_en`` and ``scan_mode`` low. The
+scan pins have their arcs too, so the same models serve the shift mode. The setup and hold arcs
+include the block's 5% derates, while the clock-to-output arcs are nominal and take the top's
+derates like any cell, so the block's instance must keep the top's derates. The models carry no
+power. The block's power at the typical corner, 106.5 mW in the workload run, is an estimate,
+because it rests on activity from a simulation without cell delays.
+
+The models and the SPEF rest on the flow's single nominal extraction. Sign-off extracts with the
+kit's rules and with 12% more capacitance at the slow corner and 12% less at the fast corner, so
+its port slacks can lie below the models'. On this layout they lay up to 0.18 ns lower for setup
+at the slow corner and up to 0.06 ns lower for hold at the fast corner. The hand-off constraints
+name ports only, so they serve the models and the netlist alike. Before reading either file, set
+the Tcl variable ``corner`` to ``slow``, ``typ`` or ``fast``, which selects the mean clock arrival
+that the port budgets of that corner count from.
+
+With the constraints' own drivers, the models give port slacks within 12 ps of flat timing of
+the netlist with the SPEF, and hold up to 8 ps better than flat timing. The difference comes from
+the clock driver, which sees the block's clock input as a lumped 0.087 pF, where the flat netlist
+shields part of it behind the wire. ``vtg_line_start``, whose input the model gives as a lumped
+0.242 pF, reads up to 38 ps less setup and 34 ps more hold from the model than flat: its driver at
+the top should be sized for that load. ``vrst_n`` is the exception. Its 3.0 ns bound to the reset
+synchronizer ends inside the block, so a model cannot carry it. The block meets it in flat timing,
+and the top needs no more than a clean, asynchronous assertion.
+
+Pins
+~~~~
+
+Every signal pin is a 0.2 by 0.72 um shape at the die edge. Positions are pin centres from the
+die's south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - clock and reset
+     - ``vclk``, ``vrst_n``
+     - west
+     - Metal3
+     - y 559.02 to 559.86
+   * - video in
+     - ``s_axis_*``, 37 pins with ``s_axis_tready``
+     - west
+     - Metal3
+     - y 527.94 to 558.18
+   * - video out
+     - ``m_axis_*``, 19 pins
+     - east
+     - Metal3
+     - y 547.26 to 826.98
+   * - line-start strobe
+     - ``vtg_line_start``
+     - east
+     - Metal3
+     - y 529.62
+   * - errors
+     - ``err_*``, 3 pins
+     - east
+     - Metal3
+     - y 527.94 to 585.06
+   * - scan
+     - ``scan_*``, 34 pins
+     - south
+     - Metal2
+     - x 24.96 to 2626.56
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline. TopMetal2 is left
+free above the block for the SoC.
+
+Supply
+~~~~~~
+
+The block's supply pins, ``VDD`` and ``VSS``, are its TopMetal1 straps. They run north to south
+from y 6.18 to 1762.86 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres, x (um)
+   * - ``VDD``
+     - 34
+     - 2.2
+     - 75.6
+     - 76.86 to 2571.66
+   * - ``VSS``
+     - 35
+     - 2.2
+     - 75.6
+     - 39.06 to 2609.46
+   * - ``VDD`` ring sides
+     - 2
+     - 5.0
+     - none
+     - 6.16 and 2647.28
+   * - ``VSS`` ring sides
+     - 2
+     - 5.0
+     - none
+     - 13.16 and 2640.28
+
+The ``VSS`` ring sides run from y 13.18 to 1755.86 um. ``VSS`` also has four shorter TopMetal1 pieces in the channels between macros. The SoC
+feeds the block through TopMetal2 straps that cross the TopMetal1 straps and join them by vias.
+The static IR drop analysis of sign-off assumed TopMetal2 straps 2.2 um wide every 151.2 um for
+each net, ``VDD`` at y = 60.48 + 151.2 k um and ``VSS`` at y = 136.08 + 151.2 k um, fed where they
+cross every TopMetal1 strap. It found 0.14% (1.68 mV) of drop. An SoC grid that is coarser, or
+that feeds the block over fewer straps, needs the analysis run again with its own feed points. The
+block's budget is 3% of each rail at the typical corner's 1.2 V, which is 36 mV, and the SoC
+grid's own drop adds to it.
+
+Clock
+~~~~~
+
+The clock reaches the block's 12,736 flip-flops through its own tree. The table gives the arrival
+at their clock pins, counted from the clock edge at the input of the sg13g2_buf_8 that the
+constraints put at ``vclk``, midway between the early and late arrival with the 5% derates. The
+early and late means are the ones the hand-off constraints carry. The last column is the arrival
+at the tree's first buffer, nearly all of it the driver's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ns)
+     - Range (ns)
+     - Early mean (ns)
+     - Late mean (ns)
+     - First buffer (ns)
+   * - slow
+     - 1.690
+     - 1.570 to 1.952
+     - 1.605
+     - 1.774
+     - 0.059
+   * - typ
+     - 1.104
+     - 1.037 to 1.255
+     - 1.048
+     - 1.159
+     - 0.041
+   * - fast
+     - 0.768
+     - 0.734 to 0.853
+     - 0.729
+     - 0.806
+     - 0.029
+
+The models give the shortest and longest insertion delay from the pin, against the clock's
+transition, in their ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. Sign-off reports
+a latency of 1.85 ns at the slow corner from its own extraction.
+
+Every port budget of :doc:`floorplan` (Port budgets) counts from the mean arrival, not from the
+clock edge at the pin. An input's maximum delay starts at the late mean and its minimum delay at
+the early mean. An output's maximum delay ends at the late mean and its minimum delay at the early
+mean. A neighbour's register whose clock arrives as late as the block's mean therefore has exactly
+the budget of that table, and one clocked earlier or later gains or loses the difference. At the
+slow corner, for example, the DMA's launching register may take 2.8 ns for its clock to output
+and its wires if its clock arrives 1.774 ns after the edge that reaches the block's clock driver.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+Every flip-flop sits on one of sixteen chains, each of 796 flip-flops, from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs at 50 MHz on ``vclk``. ``scan_mode`` stays high for the whole scan
+test, and ``scan_en`` selects shift and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional
+     - Shift
+     - Capture
+   * - ``scan_mode``
+     - low
+     - high
+     - high
+   * - ``scan_en``
+     - low
+     - high
+     - low
+   * - ``vrst_n``
+     - through the synchronizer
+     - high
+     - straight to the flip-flops
+   * - ``scan_in``
+     - not read
+     - chain inputs
+     - not read
+   * - ``scan_out``
+     - driven by the last flip-flop of each chain
+     - chain outputs
+     - chain outputs
+   * - ``vclk``
+     - 162 MHz
+     - 50 MHz
+     - set by the test controller
+
+The functional and shift modes are timed at sign-off, and capture is not. The scan check shifts
+patterns through every chain of the routed netlist. No test patterns have been generated, and the
+fault coverage is not known. The twelve SRAMs are outside the chains, and their built-in self-test
+ports are tied off, so the scan test covers neither the memory arrays nor the SRAMs' address, data
+and enable inputs. The registers that capture their read data are on the chains. The SRAMs need a
+functional test, such as a frame sent through every line slot and both kernel tables.
+
+A reset in functional operation is described under Reset above. In a scan test ``vrst_n`` reaches
+the flip-flops directly, so it must stay high during shift.
