@@ -110,3 +110,23 @@ lines, the cause and the fix.
      - 0
      - 2,845,103
      - ``signoff.rst``
+   * - die at 1.5:1, flow's own timing
+     - 562bb5e
+     - fill
+     - +0.320
+     - 0.000
+     - +0.160 / +0.060
+     - 0
+     - 0
+     - (not read)
+     - ``outline.rst``
+   * - release 1.0, clean clone, recorded
+     - 0150ee3
+     - sign-off (PASS)
+     - +0.226
+     - 0.000
+     - +0.188 / +0.052
+     - 0
+     - 0
+     - 2,838,513
+     - ``release.rst``, ``signoff.rst``, ``handoff.rst``
