@@ -89,7 +89,7 @@ and the project's own checks after it:
     shifted 1052 cycles at 20.0 ns, expected chain length 796
     SCAN PASS
 
-The lock check passed because the clone sat beside the specification's lock folder. The three
+The lock check found the copied limits equal to the locked ones. The three
 checks that were not applicable have nothing to judge here: the configuration freezes no part of
 the layout, the block holds no hardened partition, and the record check compares only a run made
 without ``--record``. The rebuilt check found the committed LEF and three Liberty models equal to
