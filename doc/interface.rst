@@ -180,7 +180,9 @@ An output line holds ``OUT_WIDTH`` pixels, one in each cycle with no gap.
      - Cb on even pixels, Cr on odd pixels (the first pixel of a line is pixel 0)
 
 ``m_axis_tuser`` is high with pixel 0 of line 0 of an output frame, and ``m_axis_tlast`` with
-the last pixel of every line. A black line has Y 16 and Cb and Cr 128 in every pixel.
+the last pixel of every line. Y, Cb and Cr are clipped to 0 to 255, or, with ``OUTPUT_RANGE`` set
+(release 1.1), Y to 16 to 235 and Cb and Cr to 16 to 240. A black line has Y 16 and Cb and Cr 128
+in every pixel, under either range.
 
 Registers
 ---------
@@ -189,7 +191,12 @@ Every register write goes to the shadow bank. When the first beat of a frame is 
 shadow bank is copied to the pending bank, which the input side uses for that frame. When an
 output frame starts it takes the pending bank, which the output side uses for that frame. A
 write whose value is out of range stores the nearest value in range and pulses ``err_input``.
-A write to an address that is not listed is ignored and pulses ``err_input``.
+A write to an address that is not listed is ignored and pulses ``err_input``: 0x12 to 0xFF, and
+in release 1.0 also 0x0F.
+
+Release 1.1 adds ``OUTPUT_RANGE`` at 0x0F and changes nothing else that a port shows. Release 1.0
+lacks it: there 0x0F is not listed, a write to it pulses ``err_input``, and the output is always
+clipped as with ``OUTPUT_RANGE`` at 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -290,6 +297,13 @@ A write to an address that is not listed is ignored and pulses ``err_input``.
      - 2048
      - any
      - third alias threshold
+   * - 0x0F
+     - ``OUTPUT_RANGE``
+     - 0
+     - 0
+     - any
+     - release 1.1 only: 0 clips output Y, Cb and Cr to 0 to 255, 1 clips Y to 16 to 235 and Cb
+       and Cr to 16 to 240
    * - 0x10
      - ``KERNEL_INDEX``
      - 9:0
@@ -304,7 +318,13 @@ A write to an address that is not listed is ignored and pulses ``err_input``.
      - two signed 12-bit taps; bits 11:0 are tap 2h and bits 23:12 tap 2h+1, where h is the half
 
 Bits above a register's width are ignored. Bits above the stated range (for example bit 11 of
-``ORIGIN_X``) are ignored without an error.
+``ORIGIN_X``, or bits 23:1 of ``OUTPUT_RANGE``) are ignored without an error.
+
+``OUTPUT_RANGE`` sets the clip that follows the rounding of each output sample. At 0, its reset
+value, Y, Cb and Cr are clipped to 0 to 255 and the output is exactly that of release 1.0. At 1, Y
+is clipped to 16 to 235 and Cb and Cr to 16 to 240. Like every other setting of the output side it
+passes through the shadow, pending and output banks: it takes effect with the output frame that
+takes the pending bank, and an unready frame keeps the previous value. Black lines are unchanged.
 
 Kernel tables
 ~~~~~~~~~~~~~
@@ -316,8 +336,9 @@ sample at n+2. Taps are meant to sum to 1024, which the block does not check.
 A ``KERNEL_DATA`` write stores one half of the entry that ``KERNEL_INDEX`` names, and then
 ``KERNEL_INDEX`` counts up by one, wrapping from 0x3FF to 0. The entry is written into the
 table when its second half (half 1) is written; a half-0 write only holds its two taps. Kernel
-writes do not use the banks: they reach the tables directly, but only once every output frame
-whose input started before the packet has ended (see Ordering).
+writes do not use the banks: they reach the tables directly, when the hold of Configuration
+packets releases them, so a frame whose first beat follows the packet uses the new entries and a
+frame whose first beat came before it does not.
 
 After reset a loader writes the linear kernel (0, 1024 - 16p, 16p, 0) into every entry of both
 tables, where p is the phase. It takes 256 cycles.
@@ -363,10 +384,18 @@ last beat is accepted in the cycle before the strobe is not complete for it.
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-A packet's register writes take one cycle each and are never held. A ``KERNEL_DATA`` write is
-accepted, but it is not carried out, and the beats after it are held with ``s_axis_tready`` low,
-until no input frame is waiting in the pending bank and no output frame is in progress. The first
-beat of a packet closes the open frame.
+A packet's register writes take one cycle each and are never held, except ``KERNEL_DATA``
+writes. A ``KERNEL_DATA`` write, of either half, is accepted, but it is not carried out, and the
+beats after it are held with ``s_axis_tready`` low, until the pending bank holds no frame and no
+output frame is in progress, ready or unready (an output frame is in progress from the strobe that
+starts it to the last pixel of its last line). While the write waits, output frames take the
+pending bank as usual, and no frame can enter it, because the next first beat follows the write in
+the stream. A kernel write is therefore carried out only after every frame whose first beat came
+before the packet has been taken by an output frame, or discarded, and that output frame has
+ended; frames whose first beat follows the packet use the new entries. A write released just as
+the strobe of a new output frame arrives may still be carried out in the first cycles after that
+strobe; that frame is unready, since the pending bank is empty, and its black lines read no
+kernel. The first beat of a packet closes the open frame.
 
 The first beat of a frame is accepted, but the frame does not open, and the beats after it are
 held with ``s_axis_tready`` low, while the pending bank holds a frame that no output frame has
@@ -408,9 +437,8 @@ Ordering
    * - Requests
      - Outcome
    * - Kernel write and kernel read
-     - The write waits until the output side has ended every frame whose input started before
-       the packet. Later frames cannot start first, because their first beat follows the
-       packet in the stream. No kernel table is written while a line reads it.
+     - The write waits as Configuration packets states. No kernel table is written while a line
+       reads it.
    * - Slot write and slot reads
      - A slot is written only while free. A slot holds a row until no later line of its frame
        can read it; the last complete row of the frame being sent is always kept. The slot being

@@ -132,7 +132,9 @@ Blend
 ~~~~~
 
 ``Z = k * 64 * V + (16 - k) * Q``, on a scale of 2^18, and the output luma is
-``clamp((Z + 131072) >> 18, 0, 255)``, which rounds half up and clips to 8 bits.
+``clamp((Z + 131072) >> 18, 0, 255)``, which rounds half up and clips to 8 bits. With
+``OUTPUT_RANGE`` at 1 (release 1.1) the clip is to 16 to 235 instead:
+``clamp((Z + 131072) >> 18, 16, 235)``.
 
 Chroma
 ~~~~~~
@@ -141,8 +143,9 @@ For the pair ``2j`` and ``2j + 1`` the chroma patch is ``C[i][q] = Cb[n - 1 + i]
 pixel ``2j`` and the same with ``Cr`` for pixel ``2j + 1``, ``i, q`` in 0 to 3. Let ``bw`` be the
 bandwidth of pixel ``2j``, ``cv`` the chroma table's kernel at ``(bw, py)`` and ``ch`` its kernel
 at ``(bw, pc)``. Then ``u[q] = clamp((sum over i of cv[i] * C[i][q] + 32) >> 6, 0, 4095)``,
-``R = sum over q of ch[q] * u[q]`` and the output chroma is ``clamp((R + 8192) >> 14, 0, 255)``.
-Both pixels of a pair use pixel ``2j``'s bandwidth, phase and pair index.
+``R = sum over q of ch[q] * u[q]`` and the output chroma is ``clamp((R + 8192) >> 14, 0, 255)``,
+or with ``OUTPUT_RANGE`` at 1 (release 1.1) ``clamp((R + 8192) >> 14, 16, 240)``. Both pixels of a
+pair use pixel ``2j``'s bandwidth, phase and pair index.
 
 Implementation
 --------------
@@ -286,6 +289,60 @@ copies that enable the window flip-flops one cycle later.
 
 The prefetch holds three words of each row and plane and fetches the next word as soon as one
 has been used up, so a line at 1x reads one word of each plane in every eight pixels.
+
+Register banks
+~~~~~~~~~~~~~~
+
+``scl_config`` holds the shadow, pending and output banks. Each shadow register (0x00 to 0x0E)
+sits behind its own clock gate, enabled by a write to its address and held open in reset, so that
+it takes its reset value even when ``vrst_n`` is low from the start; it stores the clamped value.
+One gate, enabled by ``copy_request`` when the first beat of a frame opens it, copies the whole
+shadow bank into the pending bank. Another, enabled when an output frame takes a pending bank that
+holds a frame (``frame_take`` with the pending bank full), copies the pending bank into the output bank, apart from
+``ORIGIN_Y`` and ``FRAC_Y``, which line 0 reads from the pending bank. An unready output frame
+opens neither, so the output bank keeps its values.
+
+Release 1.1 adds ``OUTPUT_RANGE`` as three flip-flops kept outside the bank structure, so that
+the 1.0 bank registers keep their names and bit positions. ``shadow_output_range`` sits behind a
+clock gate of its own (``u_range_gate``), enabled by a write to 0x0F and held open in reset like
+the others, and takes bit 0 of the write data. ``pending_output_range`` is loaded through the
+pending bank's gate and ``out_output_range`` through the output bank's gate, which drives
+``output_range`` of ``scl_blend``. The address decode counts 0x0F as listed and never as clamped,
+so a write to it pulses no ``err_input``. Release 1.0 has none of these, and there a write to 0x0F
+pulses ``err_input``.
+
+Blend and output
+~~~~~~~~~~~~~~~~
+
+``scl_blend`` registers the two products ``k * V`` and ``(16 - k) * Q``, and in the same stage
+rounds and clips ``R`` into the chroma register. The luma rounding add ``Z + 2^17`` and its
+clip then feed the output registers directly. At the output registers a black line replaces the
+samples with Y 16 and Cb and Cr 128, which lie inside both ranges, and ``m_axis_tdata`` is zero
+while ``m_axis_tvalid`` is low.
+
+With ``OUTPUT_RANGE`` at 0 the clip flags come from the rounded value (its sign and a compare with
+255), as in release 1.0. The limited-range clip of release 1.1 takes its flags from the unrounded
+value, compared with each bound less the rounding half, so that they are formed beside the
+rounding add and only the final select of 16, the bound or bits 7:0 of the rounded value follows
+its sum. For luma the flags compare ``Z``, the sum of the two products without the rounding half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Low flag, output 16
+     - High flag, output the high bound
+   * - luma
+     - ``Z < 16 * 2^18 - 2^17`` (4,063,232)
+     - ``Z >= 236 * 2^18 - 2^17`` (61,734,912), output 235
+   * - chroma
+     - ``R < 16 * 2^14 - 2^13`` (253,952)
+     - ``R >= 241 * 2^14 - 2^13`` (3,940,352), output 240
+
+``Z < 16 * 2^18 - 2^17`` holds exactly when ``(Z + 2^17) >> 18`` is below 16, and
+``Z >= 236 * 2^18 - 2^17`` exactly when it is above 235, so the flags give the clamp of Blend bit
+for bit, and the same for chroma. The clip stays in the stage it had in release 1.0, no cycle is
+added, and the latency budget below is unchanged.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -450,4 +507,6 @@ RTL freeze
 
 The RTL is frozen from the routed and signed-off run recorded in the project's runs, with the
 outline above fixed for every later build. A later RTL change needs a reason from a report, a
-review or a failing test, and is made as an ECO on the frozen design.
+review or a failing test, and is made as an ECO on the frozen design. Release 1.1 is such an ECO:
+``OUTPUT_RANGE`` (Register banks, Blend and output), made by the patch ``eco/rtl.patch`` on the
+frozen RTL.
