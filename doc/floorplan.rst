@@ -164,11 +164,17 @@ buffer tree from the design repair after placement, which sees the pin free of c
 ``vrst_n`` released, ``vclk`` at 50 MHz) from an all-X start, with the cells' functional models and
 no delays. Every ``scan_in`` pin receives a different pseudo-random pattern for the chain length
 plus 256 cycles. The check passes when each ``scan_out`` pin repeats the pattern of the ``scan_in``
-pin with the same index, and of no other pin, 796 cycles later, and is never unknown once its chain
-is flushed. This shows that all 16 chains are connected in the final netlist, each between its
-own pins and with the flip-flop count of the stitching report, and that every flip-flop on them is
-clocked and out of reset in shift mode. The timing of the shift paths is not simulated, and is
-checked in the ``shift`` mode (see Constraints).
+pin with the same index, and of no other pin, as many cycles later as the chain is long, and is
+never unknown once its chain is flushed. Each chain's length is its own: ``tb/scan_trace.py``
+traces it in the netlist, from ``scan_in[i]`` through each flip-flop's ``SCD`` and ``Q`` and any
+buffers or inverter pairs to ``scan_out[i]``, and reads it in the scan map, the stitching report
+(``SCAN_CHAIN_MAP``, by default ``$(REPORTS)/scan_chains.txt``); a chain fails when the shift
+length differs from either. This shows that all 16 chains are connected in the final netlist, each
+between its own pins and with the flip-flop count of the stitching report, and that every
+flip-flop on them is clocked and out of reset in shift mode. A netlist with one chain a flip-flop
+longer (``tests/faults/lengthen_scan_chain.tcl``) fails with ``length 797, 796 in the scan map``.
+The timing of the shift paths is not simulated, and is checked in the ``shift`` mode (see
+Constraints).
 
 Clock tree
 ----------
@@ -500,16 +506,20 @@ settings to the targets above. It fails on any of these:
 * a channel between macros without its soft blockage;
 * a signal pin off its edge or on a layer outside Metal1 to Metal5, a supply strap above TopMetal1,
   or a signal layer setting that ends anywhere but Metal5;
-* a chain that does not run from ``scan_in[i]`` to ``scan_out[i]``, chains that differ by more
-  than one flip-flop, a scan flip-flop outside the chains, or a chain that ends on the
-  synchronizer's first stage.
+* a chain that does not run from ``scan_in[i]`` to ``scan_out[i]``, a chain whose traced length
+  differs from its length in the scan map (the stitching report ``$(REPORTS)/scan_chains.txt``, or
+  ``SCAN_CHAIN_MAP``), a scan map without all 16 chains, chains that differ by more than one
+  flip-flop, a scan flip-flop outside the chains, or a chain that ends on the synchronizer's first
+  stage.
 
 It also prints the utilization after placement and the number of cells legalized into channels.
 
 The check was seen to fail on bad inputs: a placed DEF with ``u_kernel_luma`` moved 25 um west
 failed four items (the channels to both slot 4 macros, the back-to-back alignment of the kernel
 pair and 34 rows inside the macro halo), and one with ``u_luma_slot0`` turned to MX failed the
-pin-facing item.
+pin-facing item. ``tests/faults/lengthen_scan_chain.tcl`` puts a copy of a scan flip-flop ahead of
+it on its chain; on the placed and the final DEF chain 6 then had 797 flip-flops against 796 in the
+scan map and failed that item alone, while the balance bound (796 to 797) still held.
 
 Results
 -------

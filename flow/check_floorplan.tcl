@@ -247,7 +247,8 @@ foreach net [$block getNets] {
 }
 judge [expr {![llength $high]}] "supply straps on Metal1 to TopMetal1 [lsort -unique $high]"
 
-# scan chains, traced from each scan_in through buffers to its scan_out
+# scan chains, traced from each scan_in through buffers to its scan_out, each as long as the scan map
+# says and all within one flip-flop of each other
 set scan_cells $::env(SCAN_CELLS)
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -278,6 +279,16 @@ proc next_flop {net} {
   }
   return ""
 }
+# each chain's length as stitched, from the scan map that the stitching stage writes
+set scan_map [expr {[info exists ::env(SCAN_CHAIN_MAP)] ? $::env(SCAN_CHAIN_MAP) : "$::env(REPORTS)/scan_chains.txt"}]
+array set mapped {}
+if {![catch {open $scan_map} map_file]} {
+  foreach line [split [read $map_file] \n] {
+    if {[regexp {^chain\s+(\d+)\s+(\d+)} $line -> chain length]} { set mapped($chain) $length }
+  }
+  close $map_file
+}
+judge [expr {[array size mapped] == $target_chains}] "[array size mapped] chains in the scan map $scan_map"
 set lengths {}
 set stitched 0
 set chain_ends {}
@@ -297,6 +308,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
   set ends_right [expr {$step ne "" && [string match *dbBTerm* $step] && [$step getName] eq "scan_out\[$chain\]"}]
   judge $ends_right "chain $chain ends at scan_out\[$chain\]"
+  if {$ends_right} {
+    set in_map [expr {[info exists mapped($chain)] ? $mapped($chain) : "none"}]
+    judge [expr {$length == $in_map}] "chain $chain of $length flip-flops, $in_map in the scan map"
+  }
   if {$last ne "" && [string match $::env(SCAN_NOT_LAST) [$last getName]]} {
     judge 0 "chain $chain ends on [$last getName]"
   }

@@ -916,6 +916,13 @@ command = "make scancheck SCAN_THREADS=1"
 says = "SCAN FAIL 1 of 16 chains"
 
 [[fault]]
+name = "scan_chain_longer"
+build = "tclsh tests/faults/lengthen_scan_chain.tcl"
+needs = ["build/oneida_scl/6_final.v"]
+command = "make scancheck SCAN_THREADS=1"
+says = "length 797, 796 in the scan map"
+
+[[fault]]
 name = "backlog_without_reset"
 patch = "tests/faults/backlog_without_reset.patch"
 command = "make xcheck THREADS=1"

@@ -2,7 +2,9 @@
 
 module scan_shift_tb;
 
-  parameter int CHAIN_LENGTH = 796;
+  // Each chain's length comes from plusargs that tb/scan_trace.py writes: +netlist_length_N, traced
+  // in the netlist from scan_in[N] to scan_out[N] (-1 where the netlist does not lead there), and
+  // +map_length_N, from the scan map (-1 where the map has no chain N).
   parameter int MARGIN = 256;
 
   localparam real PERIOD_NS = 20.0;
@@ -53,7 +55,8 @@ module scan_shift_tb;
 
   always #(PERIOD_NS / 2.0) vclk = ~vclk;
 
-  int chain_length;
+  int netlist_length [CHAINS];
+  int map_length [CHAINS];
   int cycles;
   logic [CHAINS-1:0] sent [];
   logic [CHAINS-1:0] seen [];
@@ -77,10 +80,24 @@ module scan_shift_tb;
 
   initial begin
     int failures;
+    int longest;
+    int map_longest;
+    int map_shortest;
 
-    chain_length = CHAIN_LENGTH;
-    void'($value$plusargs("chain_length=%d", chain_length));
-    cycles = chain_length + MARGIN;
+    longest = 0;
+    map_longest = 0;
+    map_shortest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("netlist_length_%0d=%%d", chain), netlist_length[chain])
+          || !$value$plusargs($sformatf("map_length_%0d=%%d", chain), map_length[chain])) begin
+        $fatal(1, "no +netlist_length_%0d or +map_length_%0d: tb/scan_trace.py writes them", chain, chain);
+      end
+      if (netlist_length[chain] > longest) longest = netlist_length[chain];
+      if (map_length[chain] > longest) longest = map_length[chain];
+      if (chain == 0 || map_length[chain] > map_longest) map_longest = map_length[chain];
+      if (chain == 0 || map_length[chain] < map_shortest) map_shortest = map_length[chain];
+    end
+    cycles = longest + MARGIN;
     sent = new[cycles];
     seen = new[cycles];
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -98,7 +115,7 @@ module scan_shift_tb;
       scan_in = sent[cycle];
     end
 
-    $display("shifted %0d cycles at %0.1f ns, expected chain length %0d", cycles, PERIOD_NS, chain_length);
+    $display("shifted %0d cycles at %0.1f ns, scan map chains of %0d to %0d flip-flops", cycles, PERIOD_NS, map_shortest, map_longest);
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       string problems;
@@ -106,6 +123,7 @@ module scan_shift_tb;
       int first_unknown;
       int hits;
       int ones;
+      int flushed;
 
       // measured length: every delay at which the chain repeats its own input
       length = -1;
@@ -117,9 +135,11 @@ module scan_shift_tb;
         end
       end
 
+      // the chain is flushed after its length in the netlist, or in the map where the netlist has none
+      flushed = netlist_length[chain] >= 0 ? netlist_length[chain] : map_length[chain] >= 0 ? map_length[chain] : cycles;
       first_unknown = -1;
       ones = 0;
-      for (int cycle = chain_length; cycle < cycles; cycle++) begin
+      for (int cycle = flushed; cycle < cycles; cycle++) begin
         if ($isunknown(seen[cycle][chain])) begin
           if (first_unknown < 0) first_unknown = cycle;
         end else if (seen[cycle][chain]) begin
@@ -127,17 +147,29 @@ module scan_shift_tb;
         end
       end
 
+      // the shift, the netlist and the scan map must agree on the length
       problems = "";
+      if (netlist_length[chain] < 0) begin
+        problems = {problems, $sformatf(", no path from scan_in[%0d] to scan_out[%0d] in the netlist", chain, chain)};
+      end
+      if (map_length[chain] < 0) begin
+        problems = {problems, ", not in the scan map"};
+      end
       if (hits == 0) begin
         problems = {problems, ", own pattern not found"};
       end else if (hits > 1) begin
         problems = {problems, $sformatf(", own pattern at %0d delays", hits)};
-      end else if (length != chain_length) begin
-        problems = {problems, $sformatf(", length %0d, expected %0d", length, chain_length)};
+      end else begin
+        if (netlist_length[chain] >= 0 && length != netlist_length[chain]) begin
+          problems = {problems, $sformatf(", length %0d, %0d in the netlist", length, netlist_length[chain])};
+        end
+        if (map_length[chain] >= 0 && length != map_length[chain]) begin
+          problems = {problems, $sformatf(", length %0d, %0d in the scan map", length, map_length[chain])};
+        end
       end
       if (first_unknown >= 0) begin
         problems = {problems, $sformatf(", unknown from cycle %0d", first_unknown)};
-      end else if (hits == 0 && (ones == 0 || ones == cycles - chain_length)) begin
+      end else if (hits == 0 && (ones == 0 || ones == cycles - flushed)) begin
         problems = {problems, $sformatf(", stuck at %0d", ones != 0)};
       end
 
