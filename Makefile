@@ -280,3 +280,63 @@ run: | $(LOGS) $(REPORTS)
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.1 as an ECO on the routed 1.0 database. The patches in eco/ apply to a copy of the
+# sources in the ECO's build folder, which the ECO's synthesis, bench and checks read.
+ECO_BUILD    := build/$(DESIGN)_eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := rtl tb model tests/cases design.json
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+# the sub-make builds the ECO's netlist by the 1.0 synthesis rule
+eco-synth: $(ECO_BUILD)/synth.v
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/applied
+	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+# The ECO's stages run on the routed 1.0 database before fill, each in a session with the ECO's
+# build folder as BUILD, and end in the 1.0 fill stage.
+ECO_LOGS     := $(ECO_BUILD)/logs
+ECO_REPORTS  := $(ECO_BUILD)/reports
+ECO_STAGE     = BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_BUILD=$(ECO_BUILD) ECO_REPORTS=$(ECO_REPORTS)
+.PHONY: eco-patch eco-route eco-finish
+
+$(ECO_BUILD)/start.def: LOGS := $(ECO_LOGS)
+$(ECO_BUILD)/start.def: $(BUILD)/5_2_route.odb flow/eco_start.tcl
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_STAGE) ECO_START=$(BUILD)/5_2_route.odb $(call layout,eco_start,flow/eco_start.tcl)
+
+$(ECO_BUILD)/eco/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_BUILD)/start.def flow/eco_cones.py eco/registers.txt
+	mkdir -p $(@D)
+	python3 flow/eco_cones.py --old $(BUILD)/5_2_route.v --new $(ECO_BUILD)/synth.v --def $(ECO_BUILD)/start.def \
+	  $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) --liberty $(LIB_SLOW) --registers eco/registers.txt --scan-map "$(SCAN_MAP)" \
+	  --out $@ --summary $(ECO_REPORTS)/eco_cones.txt
+
+eco-patch: $(ECO_BUILD)/eco_5_grt.odb
+$(ECO_BUILD)/eco_5_grt.odb: LOGS := $(ECO_LOGS)
+$(ECO_BUILD)/eco_5_grt.odb: $(ECO_BUILD)/eco/patch.tcl $(BUILD)/5_2_route.odb flow/eco_patch.tcl
+	$(ECO_STAGE) ECO_START=$(BUILD)/5_2_route.odb ECO_BASE_REPORTS=$(REPORTS) ECO_PATCH=$< $(call layout,eco_patch,flow/eco_patch.tcl)
+
+eco-route: $(ECO_BUILD)/5_2_route.odb
+$(ECO_BUILD)/5_2_route.odb: LOGS := $(ECO_LOGS)
+$(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/eco_5_grt.odb flow/eco_route.tcl
+	$(ECO_STAGE) $(call layout,eco_route,flow/eco_route.tcl)
+
+eco-finish: $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.odb: LOGS := $(ECO_LOGS)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb flow/finish.tcl
+	$(ECO_STAGE) $(call layout,6_final,flow/finish.tcl)
+endif
