@@ -261,18 +261,33 @@ ci: | $(LOGS)
 	$(MAKE) ci-route
 	$(MAKE) xcheck
 	$(MAKE) scancheck SCAN_NETLIST=$(BUILD)/5_2_route.v
+	$(MAKE) eco-ci
 
-# every stage from an empty build folder to GDS and the hand-off views, the full sign-off run
-# and the project's own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the ECO in CI: its bench through the sign-off command, its stages through detailed routing with the
+# router, net and slack checks and equivalence, and the scan shift on its routed netlist
+.PHONY: eco-ci
+eco-ci: $(ECO_SRC)/applied | $(LOGS)
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci > $(LOGS)/signoff_eco_ci.log 2>&1; \
+	  status=$$?; tail -6 $(LOGS)/signoff_eco_ci.log; exit $$status
+	$(MAKE) eco-ci-route
+	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
+
+# every stage of 1.0 and of the ECO from empty build folders to GDS and the hand-off views, the full
+# sign-off run of each and the project's own checks on each (SIGNOFF_FLAGS=--record renews their rows
+# of runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: | $(LOGS)
-	rm -rf $(BUILD)
+signoff:
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) finish views
+	$(MAKE) eco-finish eco-views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
 	$(MAKE) check
 	$(MAKE) xcheck
 	$(MAKE) scancheck
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(ECO_BUILD)/signoff.log; exit $$status
+	$(MAKE) eco-checks
 
 # a script of one's own in a layout session with the flow's settings (make run SCRIPT=file.tcl)
 run: | $(LOGS) $(REPORTS)
@@ -339,4 +354,42 @@ eco-finish: $(ECO_BUILD)/6_final.odb
 $(ECO_BUILD)/6_final.odb: LOGS := $(ECO_LOGS)
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb flow/finish.tcl
 	$(ECO_STAGE) $(call layout,6_final,flow/finish.tcl)
+
+$(ECO_BUILD)/5_2_route.v $(ECO_BUILD)/5_2_route.spef: $(ECO_BUILD)/5_2_route.odb ;
+$(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
+
+# the frozen table of the ECO's sign-off, from what the ECO stage added to the tree and swept
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/eco_5_grt.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py --patch $(ECO_BUILD)/eco/patch.tcl --swept $(ECO_REPORTS)/eco_swept.txt \
+	  --start $(ECO_BUILD)/start.def --out signoff/$(DESIGN)_eco.frozen.toml
+
+# the ECO's hand-off views, by the 1.0 rules on the ECO's final database
+.PHONY: eco-views eco-release-views eco-ci-route eco-checks
+eco-views: $(ECO_BUILD)/6_final.odb
+	$(MAKE) views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb
+
+eco-release-views: eco-views
+	mkdir -p views/1.1
+	cp $(ECO_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/handoff/$(DESIGN)_$(corner).lib) views/1.1/
+
+# each mode's timing on the ECO's routed database, as for 1.0
+$(ECO_REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)
+$(ECO_REPORTS)/route_shift_timing.txt: MODE_SDC = $(SDC_SHIFT)
+$(ECO_REPORTS)/route_%_timing.txt: LOGS := $(ECO_LOGS)
+$(ECO_REPORTS)/route_%_timing.txt: $(ECO_BUILD)/5_2_route.odb flow/mode_timing.tcl
+	MODE=$* MODE_DB=$(ECO_BUILD)/5_2_route.odb MODE_SPEF=$(ECO_BUILD)/5_2_route.spef MODE_SDC=$(MODE_SDC) \
+	  MODE_REPORT=$@ $(call layout,route_$*,flow/mode_timing.tcl)
+
+# the ECO through detailed routing, then the router, net and slack checks and equivalence with the
+# patched RTL
+eco-ci-route: $(ECO_BUILD)/5_2_route.odb $(ECO_REPORTS)/route_func_timing.txt $(ECO_REPORTS)/route_shift_timing.txt
+	tclsh flow/check_route.tcl $(ECO_REPORTS) signoff/pending
+	$(MAKE) equivalence EQ_BUILD=$(ECO_BUILD) EQ_RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/5_2_route.v
+
+# the project's own checks on the ECO: floorplan and chains, four-state reset, scan shift
+eco-checks: $(ECO_BUILD)/6_final.odb
+	$(MAKE) check-def CHECK_DEF=$(ECO_BUILD)/6_final.def SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt
+	$(MAKE) xcheck RTL_FILES="$(ECO_RTL)" XCHECK=$(ECO_BUILD)/xcheck
+	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
 endif

@@ -11,8 +11,10 @@ u_blend.m_axis_tdata[[]6[]]$_DFF_PN0_
 u_blend.m_axis_tdata[[]7[]]$_DFF_PN0_
 u_blend.chroma[[]*[]]$_DFF_P_
 
-# 0x0F leaves the unlisted addresses that count into the error backlog
+# 0x0F leaves the unlisted addresses that count into the error backlog, which also holds the
+# input ready low at two errors
 u_input.backlog[[]*[]]$_DFF_PN0_
+u_input.s_axis_tready$_DFF_PN0_
 
 # OUTPUT_RANGE in the shadow, pending and output banks, the shadow bit behind its own clock gate
 u_config.u_range_gate.u_cell

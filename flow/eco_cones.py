@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Functional patch of the ECO: the fan-in cones of the changed registers in the patched netlist,
-and the 1.0 cones that they replace in the routed netlist. Writes the patch as Tcl data for
-flow/eco_patch.tcl and a summary of the cones' sizes."""
+and the 1.0 cones that they replace in the routed netlist. Logic of the patched netlist that a 1.0
+net already computes, found by random simulation and proved with z3, is read from that net rather
+than copied. Writes the patch as Tcl data for flow/eco_patch.tcl and a summary of the cones' sizes."""
 
 import argparse
 import os
@@ -79,7 +80,7 @@ class Netlist:
         master = self.cells[name][0]
         return bool(SEQUENTIAL.match(master)) or not master.startswith("sg13g2_") or name in self.kept
 
-    def cone(self, nets, stop, matched=None, chosen=None, references=None, place=None):
+    def cone(self, nets, stop, matched=None, chosen=None, references=None, place=None, old_depth=None, prove=None):
         """Combinational cells behind the nets, up to registers, macros, ports, the cells in stop and
         the nets in matched. Of the 1.0 nets that match, chosen takes the one driven nearest to the
         reference point of the register whose cone reaches it first."""
@@ -87,15 +88,22 @@ class Netlist:
         references = references or {}
         cells = []
         seen = set()
+        refused = set()
         boundary = set()
         pending = [(net, references.get(net)) for net in nets]
         while pending:
             net, reference = pending.pop(0)
-            if net in matched and net not in nets:
-                boundary.add(("net", net))
+            if net in matched and net not in nets and net not in refused:
                 if net not in chosen:
-                    chosen[net] = min(matched[net], key=lambda old_net: place(old_net, reference))
-                continue
+                    for old_net in sorted(matched[net], key=lambda old_net: (old_depth(old_net), place(old_net, reference)))[:3]:
+                        if prove(net, old_net):
+                            chosen[net] = old_net
+                            break
+                    else:
+                        refused.add(net)
+                if net in chosen:
+                    boundary.add(("net", net))
+                    continue
             if net not in self.driver:
                 if net not in self.ports:
                     sys.exit(f"eco_cones: net {net} has no driver")
@@ -162,6 +170,7 @@ def signatures(netlist, functions, width, seed_of):
     register output, macro output, added cell output and input port drawn from its name."""
     mask = (1 << width) - 1
     values = {}
+    netlist.depth = {}
     for net, kind in netlist.ports.items():
         if kind == "input":
             values[net] = seed_of(("port", net))
@@ -185,6 +194,7 @@ def signatures(netlist, functions, width, seed_of):
             master, connections = netlist.cells[name]
             scope = {"ZERO": 0, "ONE": mask}
             ready = True
+            level = 0
             for pin, net in connections.items():
                 if netlist.directions[master][pin] == "OUTPUT":
                     continue
@@ -192,14 +202,78 @@ def signatures(netlist, functions, width, seed_of):
                     ready = False
                     break
                 scope[pin] = values[net]
+                level = max(level, netlist.depth.get(net, 0))
             if not ready:
                 waiting.append(name)
                 continue
             for pin, net in pending[name]:
                 values[net] = eval(functions[master][pin], {}, scope) & mask
+                netlist.depth[net] = level + 1
             progress = True
         order = waiting
     return values
+
+
+class Prover:
+    """Proves a match exactly: both nets as functions of the register, macro and port outputs that
+    bound the logic, each a one-bit vector named as in the random simulation."""
+
+    def __init__(self, old, new, functions, added):
+        import z3
+        self.z3 = z3
+        self.netlists = {"old": old, "new": new}
+        self.functions = functions
+        self.added = added
+        self.memo = {"old": {}, "new": {}}
+        self.proved = 0
+        self.refuted = 0
+
+    def expression(self, side, net):
+        z3 = self.z3
+        netlist = self.netlists[side]
+        memo = self.memo[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                memo[current] = z3.BitVec(repr(("port", current)), 1)
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, connections = netlist.cells[name]
+            if not netlist.is_boundary_cell(name) and master in self.functions and pin in self.functions[master]:
+                inputs = [input_net for input_pin, input_net in connections.items()
+                          if netlist.directions[master][input_pin] != "OUTPUT"]
+                missing = [input_net for input_net in inputs if input_net not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                scope = {"ZERO": z3.BitVecVal(0, 1), "ONE": z3.BitVecVal(1, 1)}
+                for input_pin, input_net in connections.items():
+                    if netlist.directions[master][input_pin] != "OUTPUT":
+                        scope[input_pin] = memo[input_net]
+                memo[current] = eval(self.functions[master][pin], {}, scope)
+            elif pin == "Q_N":
+                memo[current] = ~z3.BitVec(repr(("cell", name, "Q")), 1)
+            else:
+                memo[current] = z3.BitVec(repr(("cell", name, pin)), 1)
+            stack.pop()
+        return memo[net]
+
+    def equal(self, new_net, old_net):
+        z3 = self.z3
+        solver = z3.Solver()
+        solver.set("rlimit", 20000000)
+        solver.add(self.expression("new", new_net) != self.expression("old", old_net))
+        result = solver.check()
+        if result == z3.unsat:
+            self.proved += 1
+            return True
+        self.refuted += 1
+        return False
 
 
 def match_nets(old, new, functions, added, width):
@@ -218,7 +292,17 @@ def match_nets(old, new, functions, added, width):
     for net, value in old_values.items():
         if net in old.driver or net in old.ports:
             by_value.setdefault(value, []).append(net)
-    return {net: by_value[value] for net, value in new_values.items() if value in by_value}
+    # Random patterns can miss a rare difference (an address decode, say), so each match that the
+    # cone search uses is then proved.
+    matched = {}
+    for net, value in new_values.items():
+        if value in by_value:
+            # a 1.0 net that lies deeper in its logic than the new one would lengthen the new paths
+            shallow = [old_net for old_net in by_value[value]
+                       if old.depth.get(old_net, 0) <= new.depth.get(net, 0) + 2]
+            if shallow:
+                matched[net] = shallow
+    return matched, old_values, new_values
 
 
 def tcl(word):
@@ -233,7 +317,7 @@ def main():
     parser.add_argument("--registers", required=True, help="patterns of the changed and added registers")
     parser.add_argument("--def", dest="def_file", required=True, help="routed 1.0 layout, for the places")
     parser.add_argument("--liberty", required=True, help="Liberty of the standard cells, for their functions")
-    parser.add_argument("--width", type=int, default=16384, help="random patterns of the net matching")
+    parser.add_argument("--width", type=int, default=65536, help="random patterns of the net matching")
     parser.add_argument("--scan-map", required=True, help="plain:scan master pairs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
@@ -271,7 +355,21 @@ def main():
                 inputs.append((name, pin, net))
 
     functions = read_functions(args.liberty)
-    matched = match_nets(old, new, functions, set(added), args.width)
+    matched, old_values, new_values = match_nets(old, new, functions, set(added), args.width)
+
+    # every register or gate whose data or enable differs by random simulation must be listed
+    unlisted = []
+    for name, (master, connections) in new.cells.items():
+        if name in targets or name not in old.cells or not new.is_boundary(name) or name in new.kept:
+            continue
+        old_connections = old.cells[name][1]
+        for pin, net in connections.items():
+            if pin in hung or new.directions[master][pin] == "OUTPUT" or pin not in old_connections:
+                continue
+            if new_values.get(net) != old_values.get(old_connections[pin]):
+                unlisted.append(f"{name}/{pin}")
+    if unlisted:
+        sys.exit("eco_cones: inputs that differ from 1.0 but are not in the register list: " + " ".join(sorted(unlisted)))
 
     # 1.0 placement: each target's reference point is its own place, or for an added cell that of the
     # 1.0 cell whose name shares the longest start with its own
@@ -292,7 +390,9 @@ def main():
     for name, pin, net in inputs:
         references.setdefault(net, located(name))
     chosen = {}
-    cells, boundary = new.cone([net for _, _, net in inputs], set(added), matched, chosen, references, place)
+    prover = Prover(old, new, functions, set(added))
+    cells, boundary = new.cone([net for _, _, net in inputs], set(added), matched, chosen, references, place,
+                               lambda old_net: old.depth.get(old_net, 0), prover.equal)
     for name, pin in sorted(boundary):
         if name == "net":
             continue
@@ -380,7 +480,8 @@ def main():
         summary.write(f"registers changed: {len(changed)}\n")
         summary.write(f"cells added: {len(added)} ({' '.join(added)})\n")
         summary.write(f"cone cells copied: {len(cells)}\n")
-        summary.write(f"cone inputs found in the 1.0 netlist by random simulation: {len([b for b in boundary if b[0] == 'net'])}\n")
+        summary.write(f"cone inputs found in the 1.0 netlist by random simulation: {len([b for b in boundary if b[0] == 'net'])}"
+                      f" (matches proved {prover.proved}, refuted or undecided {prover.refuted})\n")
         summary.write(f"1.0 cone cells behind the changed registers: {len(old_cells)}\n")
         boundary_cells = sorted({name for name, _ in boundary if name != 'port'})
         summary.write(f"boundary registers and macros: {len(boundary_cells)}\n")

@@ -8,7 +8,7 @@ read_spef -corner fast $::env(ENDPOINT_SPEF)
 set_case_analysis 0 [get_ports scan_en]
 
 set report [open $::env(ENDPOINT_REPORT) w]
-foreach pattern {u_blend.m_axis_tdata* u_blend.chroma* u_input.backlog* u_config.*output_range*} {
+foreach pattern {u_blend.m_axis_tdata* u_blend.chroma* u_input.backlog* u_input.s_axis_tready* u_config.*output_range*} {
   foreach pin [get_pins -quiet "$pattern/D"] {
     set name [get_full_name $pin]
     set setup [get_property $pin slack_max]

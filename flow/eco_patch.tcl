@@ -292,14 +292,45 @@ foreach inst $new_insts {
       }
     }
     if {$best eq ""} {
-      lappend crowded [$net getName]
+      lappend crowded [list $inst $iterm $net]
     } elseif {$best ne $net} {
       attach [$inst getName] [[$iterm getMTerm] getName] $best
       incr rehung
     }
   }
 }
-puts "eco: $rehung pins moved within their trees, [llength [lsort -unique $crowded]] nets over the fanout limit left to repair"
+# A net at the fanout limit with no tree gets a buffer beside the new pin, which takes that pin and
+# the nearest 1.0 load off the net.
+set split 0
+foreach entry $crowded {
+  lassign $entry inst iterm net
+  if {[loads $net] <= $::env(CLOCK_MAX_FANOUT)} continue
+  lassign [centre $inst] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach load [$net getITerms] {
+    set peer [$load getInst]
+    if {![$load isInputSignal] || ![dict exists $frozen_status [$peer getName]]} continue
+    if {[[$load getMTerm] getName] in {CLK SCD}} continue
+    lassign [centre $peer] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $load
+      set nearest_distance $distance
+    }
+  }
+  incr split
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_fanout_$split"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  set branch [new_net "eco_fanout_${split}_net"]
+  attach [$buffer getName] A $net
+  attach [$buffer getName] X $branch
+  attach [$inst getName] [[$iterm getMTerm] getName] $branch
+  attach [[$nearest getInst] getName] [[$nearest getMTerm] getName] $branch
+}
+puts "eco: $rehung pins moved within their trees, $split nets at the fanout limit split by a buffer"
 
 # scan: each added flip-flop joins the nearest link of a chain that no other has joined
 proc next_scan_pin {net} {
@@ -379,9 +410,6 @@ close $map
 
 # A pin left on a net at the fanout limit would need a buffer that also takes 1.0 loads; none is
 # left so far, and the stage stops rather than repair 1.0 nets.
-if {[llength $crowded]} {
-  error "eco: [llength [lsort -unique $crowded]] nets over the fanout limit: [lsort -unique $crowded]"
-}
 write_db $eco/eco_3_hook.odb
 
 # 4. timing of the new logic: synthesis sized it without wires. Repair may size and buffer only the

@@ -1,4 +1,4 @@
-include = "signoff/oneida_scl.limits.toml"
+include = ["signoff/oneida_scl.limits.toml", "signoff/oneida_scl_eco.frozen.toml"]
 design = "eco/design.json"
 
 [files]
@@ -899,24 +899,6 @@ sources.VSS = [
 ]
 
 
-# release 1.1 against the routed 1.0 database before fill
-[frozen]
-start = "build/oneida_scl_eco/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # the OUTPUT_RANGE bank bits and the shadow bit's clock gate, hung on the 1.0 tree
-  "u_config.u_range_gate.u_cell",
-  "u_config.shadow_output_range$_DFF_PN0_",
-  "u_config.pending_output_range$_DFF_PN0_",
-  "u_config.out_output_range$_DFF_PN0_",
-  # the 1.0 cells of the luma and chroma clip and the error backlog count that the patch swept
-  "_088983_", "_088986_", "_088987_", "_088989_", "_088991_", "_088993_",
-  "_088994_", "_088995_", "_088997_", "_088999_", "_089001_", "_137554_",
-  "_137556_", "_137557_", "_137558_", "_137560_", "_137561_", "_137648_",
-  "_137650_", "_137652_", "_137654_", "_137656_", "_137657_", "_137659_",
-  "_137661_", "_137663_", "_174860_",
-]
-reason = "release 1.1 adds the OUTPUT_RANGE bits and clock gate to the tree and replaces the 1.0 cones of the changed registers, which flow/eco_patch.tcl lists in eco_swept.txt"
 
 # The ECO's own bounds, from the copied cones at placement: 142 cells added (138 of the cones, three
 # bank bits and a clock gate), 27 swept, none of 1.0 moved and 265 nets touched. Repair of the
@@ -936,3 +918,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# release 1.1's abstract and timing models, made by make eco-views and copied by make eco-release-views
+[[rebuilt]]
+committed = "views/1.1/oneida_scl.lef"
+built = "build/oneida_scl_eco/handoff/oneida_scl.lef"
+
+[[rebuilt]]
+committed = "views/1.1/oneida_scl_*.lib"
+built = "build/oneida_scl_eco/handoff/oneida_scl_*.lib"
