@@ -201,6 +201,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+puts "eco: at placement [llength $new_insts] cells added, [llength $swept] removed, [dict size $touched] nets touched"
 write_db $eco/eco_2_place.odb
 
 # 3. clock, reset and scan enable: each pin moves to the nearest net of its 1.0 buffer tree that has

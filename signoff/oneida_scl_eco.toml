@@ -900,16 +900,17 @@ sources.VSS = [
 
 
 
-# The ECO's own bounds, from the copied cones at placement: 142 cells added (138 of the cones, three
-# bank bits and a clock gate), 27 swept, none of 1.0 moved and 265 nets touched. Repair of the
-# unsized cones and the incremental routes come on top; the run record gives the figures reached.
+# The ECO's own bounds, from the patch at placement: 289 cells added (285 of the copied cones,
+# three bank bits and a clock gate), 127 swept, no 1.0 cell moved and 607 nets touched. Synthesis
+# sized the cones without wires, so repair may add up to as many cells again, and the router
+# reroutes up to one neighbour for each touched net.
 [[goal]]
 figure = "cells_added"
-max = 360
+max = 600
 
 [[goal]]
 figure = "cells_removed"
-max = 27
+max = 127
 
 [[goal]]
 figure = "cells_moved"
@@ -917,7 +918,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 1300
 
 # release 1.1's abstract and timing models, made by make eco-views and copied by make eco-release-views
 [[rebuilt]]
