@@ -333,6 +333,64 @@ places comes without a layout. ``make release-views`` copies the LEF and the thr
 into ``views/``, which is committed, and sign-off proves the committed files equal to the ones
 just built. ``make read-views`` reads them back as chip integration would (``runs/handoff.rst``).
 
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 is built on the routed 1.0 database before fill (``5_2_route.odb``), which make still
+builds from the frozen RTL and the 1.0 scripts. The patches in ``eco/`` are applied to a copy of
+the sources in ``build/oneida_scl_eco/src``, and the patched RTL is synthesized by the 1.0 rule.
+The stages are these, each saving a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - cones
+     - ``flow/eco_cones.py``
+     - Follows the data and enable inputs of the registers in ``eco/registers.txt`` back through
+       the patched netlist to registers, macros and ports. A net of the cone that a 1.0 net
+       computes too is read from that net instead of copied: random simulation of both netlists
+       over 65,536 patterns proposes the pairs, the shallowest 1.0 net is taken, and each pair is
+       proved with z3 before use. The script stops if a register whose inputs differ from 1.0 by
+       simulation is missing from the list.
+   * - patch
+     - ``flow/eco_patch.tcl``
+     - Creates the copied cells and the added registers and clock gate, rewires the changed
+       registers' inputs, and sweeps the 1.0 cells that then drive nothing
+       (``reports/eco_swept.txt``).
+   * - placement
+     - ``flow/eco_patch.tcl``
+     - Puts each new cell at the mean of what it connects to and legalizes with every 1.0 cell
+       locked.
+   * - clock, reset, scan
+     - ``flow/eco_patch.tcl``
+     - Moves each clock, reset and scan enable pin to the nearest net of its 1.0 buffer tree with
+       room under the fanout limit of 8, a clock gate beside clock gates and a flip-flop beside
+       flip-flops, so that each takes the tree's arrival for its kind. Each added flip-flop is a
+       scan flip-flop and joins the nearest link of a chain that no other has joined, and the
+       scan map of 1.0 is written again with those chains one flip-flop longer.
+   * - repair
+     - ``flow/eco_patch.tcl``
+     - Repairs slew, capacitance and setup with every 1.0 cell and every untouched 1.0 net held,
+       since synthesis sized the cones without wires, then legalizes again.
+   * - global route
+     - ``flow/eco_patch.tcl``
+     - Routes the touched nets in the incremental session that was opened before the patch.
+   * - detailed route
+     - ``flow/eco_route.tcl``
+     - Goes on from the wires that are left, repairs antennas and any hold miss with the 1.0 cells
+       held and locked, and reports as the 1.0 route stage does.
+   * - fill and views
+     - ``flow/finish.tcl``
+     - As in 1.0; ``make eco-views`` and ``make eco-release-views`` make and keep the views.
+
+``make eco-frozen`` writes the sign-off's ``[frozen]`` table (``signoff/oneida_scl_eco.frozen.toml``)
+from the cells that the ECO hung on the tree and the cells it swept. ``make eco-ci-route`` and
+``make eco-checks`` hold the ECO to the routing check, equivalence with the patched RTL and the
+floorplan, four-state reset and scan shift checks.
+
 Routing check
 ~~~~~~~~~~~~~
 

@@ -84,6 +84,19 @@ in the build folder) and the clock arrivals from the report that each model's se
 (``reports/handoff_clocks_CORNER.txt``). They are renewed with every layout. The run record
 "Hand-off views" compares the models with flat timing of the netlist.
 
+Releases
+~~~~~~~~
+
+Two releases are kept side by side. Release 1.0 is the routed design of the frozen RTL; its LEF
+and models are ``views/oneida_scl.lef`` and ``views/oneida_scl_CORNER.lib``. Release 1.1 adds the
+``OUTPUT_RANGE`` register (``doc/interface.rst``) as an ECO on the 1.0 layout; its LEF and models
+are in ``views/1.1/`` under the same names, and ``make eco-views`` builds all of its views in
+``build/oneida_scl_eco/handoff``. The ECO keeps the ports, pins, pin order, outline, every 1.0
+cell's place and the clock tree, so a top built on the 1.0 abstract takes 1.1 without a change of
+floorplan. The port registers keep their cells and places, and the 1.1 models are built the same
+way from the ECO's database. The figures below are those of 1.0; the 1.1 models were not read back
+with ``make read-views``.
+
 Views
 ~~~~~
 
