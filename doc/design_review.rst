@@ -137,3 +137,72 @@ design and passed.
        the first beat of a frame or a packet.
      - bench run ``reset`` (reset inside a kernel packet)
      - passed (commit 783a3ea)
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1, the ``OUTPUT_RANGE`` register as a functional ECO on the routed 1.0
+database, was reviewed in the same way against the requirements and the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - Each 1.0 shadow register is written through its own clock gate, enabled by its address
+       decode. A new shadow bit hung on an ungated branch with D from the write data reloads bit 0
+       of every later head beat, so a written 1 is lost before the next frame takes the pending
+       bank.
+     - serious
+     - The shadow bit has its own clock gate, enabled by a write to 0x0F and open in reset, as the
+       other shadow registers have. The gate is an ECO cell and is listed under the clock tree's
+       ``except``.
+     - bench run ``config`` (writes and pixel beats with the other bit 0 between the 0x0F write and
+       the frame start); ``equiv`` and ``rtl`` of the ECO's sign-off
+     - see Status in the README
+   * - ECO-2
+     - The 1.0 errors run writes 5 to 0x0F as an unlisted address. Under 1.1 that sets
+       ``OUTPUT_RANGE``, clips every later frame and drops one ``err_input`` pulse.
+     - serious
+     - The ECO's patch of the cases moves that write to an address that stays unlisted, with the
+       same ``err_input`` count (0x20 in place of 0x0F). 0x0F with bits above bit 0 set is covered
+       by the new tests of the ``config`` and ``reset`` runs.
+     - bench run ``errors`` on the patched RTL (``bench``) and on both ECO netlists (``gatesim``)
+     - see Status in the README
+   * - ECO-3
+     - The limited-range low clip needs a zero test on bits 12:4 and a three-way select after the
+       last carry of the rounding add. Choosing the bounds a stage earlier takes nothing off that
+       path.
+     - serious
+     - The clip flags compare the unrounded value with each bound less the rounding half, beside
+       the add, so only the final select follows the sum. The 1.0 slack at those endpoints was read
+       and recorded. No cycle of latency is added.
+     - setup at the slow corner on the ECO database, with the output registers' endpoints against
+       1.0 (``runs/eco.rst``)
+     - see Status in the README
+   * - ECO-4
+     - 1.0 has 16 chains of exactly 796 flip-flops. Three new flip-flops on one chain make it 799,
+       which fails the floorplan check's balance bound and the scan shift check's single length.
+     - serious
+     - One new flip-flop joins each of three chains that pass by (chains 3, 5 and 8 hold 797), and
+       both scan checks take each chain's own length from the netlist and the scan map.
+     - ``make eco-checks`` (scan shift and floorplan checks on the ECO netlist and DEF); each check
+       seen failing on a chain one flip-flop longer (sign-off fault ``scan_chain_longer`` and
+       ``doc/floorplan.rst``)
+     - see Status in the README
+   * - ECO-5
+     - Only register names match between two syntheses, so the copied cones reach back through the
+       rounding adds, and the filled 1.0 database has no free site. Targets from the plan's short
+       list, with none on cells removed, would fail the frozen check.
+     - serious
+     - The ECO starts from the routed database before fill and fills after it. Its goals on cells
+       added, removed and moved and on nets rerouted come from the patch at placement, and every
+       swept 1.0 cell is listed under ``except`` by ``make eco-frozen``.
+     - ``frozen`` and ``goals`` of the ECO's sign-off
+     - see Status in the README
