@@ -266,7 +266,7 @@ ci: | $(LOGS)
 # the ECO in CI: its bench through the sign-off command, its stages through detailed routing with the
 # router, net and slack checks and equivalence, and the scan shift on its routed netlist
 .PHONY: eco-ci
-eco-ci: $(ECO_SRC)/applied | $(LOGS)
+eco-ci: eco-src | $(LOGS)
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci > $(LOGS)/signoff_eco_ci.log 2>&1; \
 	  status=$$?; tail -6 $(LOGS)/signoff_eco_ci.log; exit $$status
 	$(MAKE) eco-ci-route

@@ -130,3 +130,33 @@ lines, the cause and the fix.
      - 0
      - 2,838,513
      - ``release.rst``, ``signoff.rst``, ``handoff.rst``
+   * - ECO, structural matches of 1.0 cells, flow's timing
+     - (uncommitted stage)
+     - incremental detailed route
+     - -3.940
+     - -31.38
+     - +0.220 / +0.080
+     - 0
+     - 0
+     - (not read)
+     - ``eco.rst``
+   * - ECO, each reuse of 1.0 logic proved, flow's timing
+     - 0b5e4f6
+     - fill
+     - +0.260
+     - 0.000
+     - +0.160 / +0.060
+     - 0
+     - 0
+     - (not read)
+     - ``eco.rst``
+   * - ECO, sign-off without bench, DRC and LVS
+     - 4e637e8
+     - sign-off (goals failed)
+     - +0.180
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - (not run)
+     - (not read)
+     - ``eco.rst``
