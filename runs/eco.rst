@@ -148,8 +148,20 @@ neighbour for each touched net.
 The reached figures are those of the frozen check in the last ``--only`` run before the release
 run; the release run's own figures are in ``runs/release.rst``.
 
+Views of release 1.1
+--------------------
+
+``make eco-views`` built the 1.1 views from the ECO's final database, and ``make read-views`` read
+them back on that build folder (``BUILD=build/oneida_scl_eco``, 4 threads, 7 minutes). The LEF
+check passed with the same pins, straps and obstructions as 1.0, and each model has the 96 signal
+pins of the LEF. Over the ports, apart from ``vrst_n`` and ``vtg_line_start``, model and flat slack
+differ by at most 13 ps in setup and 9 ps in hold in every mode and corner, as for 1.0
+(``runs/handoff.rst``); ``vrst_n`` (up to 1.6 ns) and ``vtg_line_start`` (up to 38 ps setup and 35
+ps hold) differ for the reasons given there. A clean build gave the committed ``views/1.1`` files
+byte for byte.
+
 Not checked
 -----------
 
-The 1.1 timing models were not read back with ``make read-views``. The ECO's DRC and LVS were run
-only in the release run.
+The ECO's DRC and LVS were run only in the release run. The 1.1 views were read back on the
+working build, not on the release run's.
