@@ -148,6 +148,65 @@ neighbour for each touched net.
 The reached figures are those of the frozen check in the last ``--only`` run before the release
 run; the release run's own figures are in ``runs/release.rst``.
 
+Worst paths at sign-off
+-----------------------
+
+Sign-off's five worst setup paths (func, slow) and hold paths (fast) of the ECO database against
+1.0, from the release run's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns:
+
+.. list-table:: Setup, func, slow
+   :header-rows: 1
+
+   * - 1.0
+     - Path
+     - 1.1
+     - Path
+   * - +0.226
+     - ``u_tensor.direction[3]`` to ``u_steering.directional_value[4]``
+     - +0.180
+     - ``u_input.row[3]`` to ``u_input.s_axis_tready`` (ECO cells)
+   * - +0.246
+     - ``u_steering.line_phase[3]`` to ``line_offset[8]`` of direction 9
+     - +0.218
+     - ``u_tensor.direction[3]`` to ``u_steering.directional_value[4]``
+   * - +0.261
+     - ``u_polyphase.chroma_patch_s3[122]`` to ``product_s4[3][3][19]`` of the chroma filter
+     - +0.246
+     - ``u_steering.line_phase[3]`` to ``line_offset[8]`` of direction 9
+   * - +0.262
+     - ``u_line_buffer.row_slot[0][0]`` to ``chroma_held[6]`` of window entry 0
+     - +0.261
+     - ``u_line_buffer.row_slot[0][0]`` to ``chroma_held[6]`` of window entry 0
+   * - +0.264
+     - ``u_steering.directional_value[2]`` to ``u_blend.directional_part[17]``
+     - +0.261
+     - ``u_polyphase.chroma_patch_s3[122]`` to ``product_s4[3][3][19]`` of the chroma filter
+
+The ECO's new worst path is the input ready: 1.0 logic from ``u_input.row[3]`` to the proved match,
+then twelve cells of the copied cone and its repair, arriving at 7.34 ns against 7.52 ns required.
+The 1.0 path ``u_tensor.direction[3]`` to ``u_steering.directional_value[4]`` lost 8 ps, which was
+not traced to its cause. The output registers, the ECO-3 endpoints, are not among the worst.
+
+.. list-table:: Hold, fast
+   :header-rows: 1
+
+   * - Mode
+     - 1.0
+     - 1.1
+     - Path
+   * - func
+     - +0.052
+     - +0.051
+     - ``u_input.g_group[2].chroma_pair[14]`` to chroma slot 0's ``A_DIN``
+   * - shift
+     - +0.052
+     - +0.051
+     - the same path
+
+The other hold paths among the five worst are the same as 1.0's within 1 ps, except that
+``u_polyphase.chroma_patch_s3[3]`` to ``u_config.kernel_taps[29]`` (+0.074) enters the list; the
+ECO's own scan links and bank bits are not among them.
+
 Views of release 1.1
 --------------------
 
@@ -159,6 +218,21 @@ differ by at most 13 ps in setup and 9 ps in hold in every mode and corner, as f
 (``runs/handoff.rst``); ``vrst_n`` (up to 1.6 ns) and ``vtg_line_start`` (up to 38 ps setup and 35
 ps hold) differ for the reasons given there. A clean build gave the committed ``views/1.1`` files
 byte for byte.
+
+Clock figures
+-------------
+
+The ECO passes the clocks check, but two of its figures moved. The register clock skew reads 0.785
+ns against 0.385 ns in 1.0, and the clock slew 110 ps against 65 ps at the typical corner. Both
+come from the new bank bits. ``out_output_range`` sits on the output bank gate's root net, beside
+the gate and the root buffer of its subtree, and is clocked at 1.28 ns at the slow corner against
+1.8 to 2.0 ns for the other registers: every leaf of that subtree already had eight loads, and the
+stage leaves a clock pin on its root when no leaf has room. Its pin sees a slew of 0.154 ns there,
+and the shadow bit, driven alone by its own gate (a size-1 cell), 0.170 ns, both at the slow
+corner. Setup and hold at these registers pass with the early clock (``pending_output_range`` to
+``out_output_range`` +4.38 ns setup at the flow's extraction). The next step is a leaf buffer of
+the tree's own kind, hung from the parent of the nearest full leaf, for a clock pin that finds no
+room; it was found after the release run had started and is not in the committed stage.
 
 Not checked
 -----------
