@@ -165,7 +165,7 @@ database, was reviewed in the same way against the requirements and the released
        ``except``.
      - bench run ``config`` (writes and pixel beats with the other bit 0 between the 0x0F write and
        the frame start); ``equiv`` and ``rtl`` of the ECO's sign-off
-     - see Status in the README
+     - passed (release 1.1 run, commit 7ec31f6)
    * - ECO-2
      - The 1.0 errors run writes 5 to 0x0F as an unlisted address. Under 1.1 that sets
        ``OUTPUT_RANGE``, clips every later frame and drops one ``err_input`` pulse.
@@ -174,7 +174,7 @@ database, was reviewed in the same way against the requirements and the released
        same ``err_input`` count (0x20 in place of 0x0F). 0x0F with bits above bit 0 set is covered
        by the new tests of the ``config`` and ``reset`` runs.
      - bench run ``errors`` on the patched RTL (``bench``) and on both ECO netlists (``gatesim``)
-     - see Status in the README
+     - passed (release 1.1 run, commit 7ec31f6)
    * - ECO-3
      - The limited-range low clip needs a zero test on bits 12:4 and a three-way select after the
        last carry of the rounding add. Choosing the bounds a stage earlier takes nothing off that
@@ -185,7 +185,7 @@ database, was reviewed in the same way against the requirements and the released
        and recorded. No cycle of latency is added.
      - setup at the slow corner on the ECO database, with the output registers' endpoints against
        1.0 (``runs/eco.rst``)
-     - see Status in the README
+     - passed (release 1.1 run, commit 7ec31f6)
    * - ECO-4
      - 1.0 has 16 chains of exactly 796 flip-flops. Three new flip-flops on one chain make it 799,
        which fails the floorplan check's balance bound and the scan shift check's single length.
@@ -195,7 +195,7 @@ database, was reviewed in the same way against the requirements and the released
      - ``make eco-checks`` (scan shift and floorplan checks on the ECO netlist and DEF); each check
        seen failing on a chain one flip-flop longer (sign-off fault ``scan_chain_longer`` and
        ``doc/floorplan.rst``)
-     - see Status in the README
+     - passed (release 1.1 run, commit 7ec31f6)
    * - ECO-5
      - Only register names match between two syntheses, so the copied cones reach back through the
        rounding adds, and the filled 1.0 database has no free site. Targets from the plan's short
@@ -205,4 +205,4 @@ database, was reviewed in the same way against the requirements and the released
        added, removed and moved and on nets rerouted come from the patch at placement, and every
        swept 1.0 cell is listed under ``except`` by ``make eco-frozen``.
      - ``frozen`` and ``goals`` of the ECO's sign-off
-     - see Status in the README
+     - passed (release 1.1 run, commit 7ec31f6)

@@ -151,7 +151,7 @@ lines, the cause and the fix.
      - (not read)
      - ``eco.rst``
    * - ECO, sign-off without bench, DRC and LVS
-     - 4e637e8
+     - 0b5e4f6
      - sign-off (goals failed)
      - +0.180
      - 0.000
@@ -160,3 +160,13 @@ lines, the cause and the fix.
      - (not run)
      - (not read)
      - ``eco.rst``
+   * - release 1.1, clean clone, recorded (1.0 and the ECO)
+     - 7ec31f6
+     - sign-off (PASS, both)
+     - +0.180
+     - 0.000
+     - +0.188 / +0.051
+     - 0
+     - 0
+     - 2,841,874
+     - ``release.rst``, ``eco.rst``

@@ -176,3 +176,165 @@ section on weak points, which leave the bench's figures unchanged.
 
 The setup and hold figures of e06dd69 at the corners other than the worst come from its first
 full run, whose layout was the same. ``runs/signoff.csv`` holds this run's 17 recorded figures.
+
+Release 1.1
+===========
+
+The run
+-------
+
+Commit 7ec31f6, cloned afresh into a scratch folder and run there with an empty HOME as ``make
+signoff SIGNOFF_FLAGS=--record``, on 8 threads. The target empties both build folders, builds 1.0
+through fill and its views (``make finish views``), builds the ECO on the routed 1.0 database and
+its views (``make eco-finish eco-views``), runs the sign-off command on 1.0 and then the floorplan,
+four-state reset and scan shift checks, and then the same for the ECO's configuration
+(``make eco-checks``).
+
+.. list-table:: Duration
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of 1.0 and of the ECO, views of both
+     - 21:37
+     - about 4 minutes (the ECO's synthesis, cone search with its proofs, stages and views in about
+       2 of them)
+   * - sign-off command on 1.0, then its project checks
+     - 21:41
+     - about 62 minutes, DRC most of it
+   * - sign-off command on the ECO, then its project checks
+     - 22:44
+     - about 63 minutes, DRC 3,770 s
+   * - whole target
+     - 21:37
+     - 129 min 57 s
+
+Release 1.0 gave SIGNOFF PASS with 31 checks passed and the same 17 recorded figures as its own
+release run on 0150ee3. The ECO's summary lines (notes left out but for the ones that say what a
+check did not cover):
+
+::
+
+    signoff 1.6d: oneida_scl_eco (block, ihp-sg13g2)
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 12 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 71 s
+    PASS  antenna      1 of 1 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 184 s
+    PASS  crossings    3 of 3 items passed, 207 s
+            note: mode shift only shifts scan chains, and was not searched
+    PASS  parasitics   3 of 3 items passed, 212 s
+    PASS  electrical   19 of 19 items passed, 214 s
+    PASS  corners      12 of 12 items passed, 218 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 220 s
+            note: compared only with scan_en = 0
+    PASS  macros       11 of 11 items passed, 296 s
+    PASS  coverage     3 of 3 items passed, 322 s
+    PASS  exceptions   3 of 3 items passed, 338 s
+    PASS  clocks       10 of 10 items passed, 338 s
+    PASS  constrained  19 of 19 items passed, 345 s
+    PASS  sdc          20 of 20 items passed, 345 s
+    PASS  gatesim      24 of 24 items passed, 394 s
+    PASS  frozen       7 of 7 items passed, 397 s
+            note: placement: frozen.except allows 127 changes
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  power        3 of 3 items passed, 525 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 658 s
+    PASS  mutants      2 of 2 items passed, 689 s
+    PASS  ir           2 of 2 items passed, 828 s
+    PASS  rtl          7 of 7 items passed, 962 s
+            note: not a full proof: 1584 of 41475 compare points rest on 20000 random cycles
+    PASS  lvs          11 of 11 items passed, 981 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 3770 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oneida_scl_eco: 31 passed; not applicable: levels, faults, record
+
+and the project's own checks on the ECO after it:
+
+::
+
+    floorplan check: pass
+    XCHECK PASS
+    chain  3: length 797, ok
+    chain  5: length 797, ok
+    chain  8: length 797, ok
+    SCAN PASS
+
+The ECO's configuration lists no fault of its own: the project's checks that it runs are the ones
+whose faults the 1.0 configuration plants, and their runs on the ECO are the ones above. The
+``rebuilt`` check found the committed ``views/1.1`` files equal to the ones this run built.
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack, func, slow / typical / fast (ns)
+     - +0.226 / +1.382 / +1.985
+     - +0.180 / +1.389 / +1.989
+   * - Hold slack, func, slow / typical / fast (ns)
+     - +0.188 / +0.119 / +0.052
+     - +0.188 / +0.118 / +0.051
+   * - Setup slack, shift, slow (ns)
+     - +9.161
+     - +9.154
+   * - Hold slack, shift, fast (ns)
+     - +0.052
+     - +0.051
+   * - Clock latency, slow (ns)
+     - 1.85
+     - 1.86
+   * - Clock skew, registers (ns)
+     - 0.385
+     - 0.785 (``runs/eco.rst``, Clock figures)
+   * - Clock slew at typical (ps)
+     - 65
+     - 110
+   * - Port skew (ns)
+     - 0.255
+     - 0.255
+   * - Static IR drop
+     - 0.140% (1.68 mV)
+     - 0.140% (1.68 mV)
+   * - Power, workload run (mW)
+     - 106.5
+     - 106.6, of which clock 19.2 and macros 14.0
+   * - Cell and macro area (um2)
+     - 2,838,513
+     - 2,841,874
+   * - Cells placed
+     - 114,879
+     - 115,236 (484 added, 127 removed, none moved or resized)
+   * - Nets rerouted
+     - none
+     - 1,058
+   * - Utilization after routing
+     - 63.0%
+     - 63.1%
+   * - Wire length (um)
+     - 6,242,690
+     - 6,274,529
+   * - Router violations / DRC markers
+     - 0 / 0
+     - 0 / 0
+   * - Bench latency, line time, frame interval
+     - 21 cycles, 1,940 cycles, 24 strobes
+     - 21 cycles, 1,940 cycles, 24 strobes
+
+``runs/signoff.csv`` holds the 17 recorded figures of each configuration.

@@ -16,3 +16,20 @@ oneida_scl,setup_slack_ns,0.225665
 oneida_scl,synth_cells,100015
 oneida_scl,timed_endpoints,55042
 oneida_scl,wire_length_um,6.24269e+06
+oneida_scl_eco,bench_cycles,43340
+oneida_scl_eco,bench_frame_interval_strobes,24
+oneida_scl_eco,bench_latency_cycles,21
+oneida_scl_eco,bench_line_cycles,1940
+oneida_scl_eco,cell_area_um2,1.76837e+06
+oneida_scl_eco,core_area_um2,4.50418e+06
+oneida_scl_eco,die_area_um2,4.69404e+06
+oneida_scl_eco,excepted_endpoints,6
+oneida_scl_eco,exceptions,7
+oneida_scl_eco,hold_slack_ns,0.051092
+oneida_scl_eco,max_delays_ns,3
+oneida_scl_eco,period_ns,6.1728
+oneida_scl_eco,power_mw,106.633
+oneida_scl_eco,setup_slack_ns,0.179769
+oneida_scl_eco,synth_cells,99743
+oneida_scl_eco,timed_endpoints,55059
+oneida_scl_eco,wire_length_um,6.27453e+06
