@@ -234,10 +234,13 @@ CHECK_DEF ?= $(BUILD)/3_place.def
 check: $(BUILD)/3_3_place.odb
 	$(MAKE) check-def
 
-# the same on the DEF as it stands, where file dates in a copy would make the layout look stale
-check-def: | $(LOGS)
-	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v '^\[INFO'
-	grep -q '^floorplan check: pass' $(LOGS)/check_floorplan.log
+# the same on the DEF as it stands, where file dates in a copy would make the layout look stale; a
+# release that adds spare cells names its spare map in SPARE_MAP
+CHECK_LOGS ?= $(LOGS)
+check-def:
+	mkdir -p $(CHECK_LOGS)
+	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | tee $(CHECK_LOGS)/check_floorplan.log | grep -v '^\[INFO'
+	grep -q '^floorplan check: pass' $(CHECK_LOGS)/check_floorplan.log
 
 # constraints and taps on the placed DEF
 early: $(BUILD)/3_3_place.odb
@@ -389,7 +392,79 @@ eco-ci-route: $(ECO_BUILD)/5_2_route.odb $(ECO_REPORTS)/route_func_timing.txt $(
 
 # the project's own checks on the ECO: floorplan and chains, four-state reset, scan shift
 eco-checks: $(ECO_BUILD)/6_final.odb
-	$(MAKE) check-def CHECK_DEF=$(ECO_BUILD)/6_final.def SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt
+	$(MAKE) check-def CHECK_DEF=$(ECO_BUILD)/6_final.def SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt CHECK_LOGS=$(ECO_LOGS)
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL)" XCHECK=$(ECO_BUILD)/xcheck
 	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
 endif
+
+# Release 1.2 as a stage on the routed 1.1 database before fill: the 1.1 bank bits' clock repaired
+# and spare cells placed, then incremental routing and the 1.0 fill stage.
+TAPEOUT_BUILD   := build/$(DESIGN)_1_2
+TAPEOUT_LOGS    := $(TAPEOUT_BUILD)/logs
+TAPEOUT_REPORTS := $(TAPEOUT_BUILD)/reports
+TAPEOUT_STAGE    = BUILD=$(TAPEOUT_BUILD) REPORTS=$(TAPEOUT_REPORTS) TAPEOUT_BUILD=$(TAPEOUT_BUILD) \
+  TAPEOUT_REPORTS=$(TAPEOUT_REPORTS) TAPEOUT_START=$(ECO_BUILD)/5_2_route.odb TAPEOUT_ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt
+export SPARE_PITCH SPARE_CLEARANCE
+.PHONY: tapeout-trial tapeout-patch tapeout-route tapeout-finish
+
+$(TAPEOUT_LOGS) $(TAPEOUT_REPORTS):
+	mkdir -p $@
+
+# the 1.1 database before fill, as the frozen check of 1.2 reads it
+$(TAPEOUT_BUILD)/start.def: LOGS := $(TAPEOUT_LOGS)
+$(TAPEOUT_BUILD)/start.def: $(ECO_BUILD)/5_2_route.odb flow/eco_start.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
+	ECO_BUILD=$(TAPEOUT_BUILD) ECO_START=$(ECO_BUILD)/5_2_route.odb $(call layout,tapeout_start,flow/eco_start.tcl)
+
+# the stage to placement alone, for its figures
+tapeout-trial: LOGS := $(TAPEOUT_LOGS)
+tapeout-trial: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
+	$(TAPEOUT_STAGE) TAPEOUT_TRIAL=1 $(call layout,tapeout_trial,flow/tapeout_patch.tcl)
+	cat $(TAPEOUT_REPORTS)/tapeout_place.txt $(TAPEOUT_REPORTS)/tapeout_clock.txt $(TAPEOUT_REPORTS)/tapeout_place_bank_bits.txt
+
+tapeout-patch: $(TAPEOUT_BUILD)/tapeout_2_grt.odb
+$(TAPEOUT_BUILD)/tapeout_2_grt.odb: LOGS := $(TAPEOUT_LOGS)
+$(TAPEOUT_BUILD)/tapeout_2_grt.odb: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
+	$(TAPEOUT_STAGE) $(call layout,tapeout_patch,flow/tapeout_patch.tcl)
+
+tapeout-route: $(TAPEOUT_BUILD)/5_2_route.odb
+$(TAPEOUT_BUILD)/5_2_route.odb: LOGS := $(TAPEOUT_LOGS)
+$(TAPEOUT_BUILD)/5_2_route.odb: $(TAPEOUT_BUILD)/tapeout_2_grt.odb flow/tapeout_route.tcl
+	$(TAPEOUT_STAGE) $(call layout,tapeout_route,flow/tapeout_route.tcl)
+
+tapeout-finish: $(TAPEOUT_BUILD)/6_final.odb $(TAPEOUT_BUILD)/start.def
+$(TAPEOUT_BUILD)/6_final.odb: LOGS := $(TAPEOUT_LOGS)
+$(TAPEOUT_BUILD)/6_final.odb: $(TAPEOUT_BUILD)/5_2_route.odb flow/finish.tcl
+	$(TAPEOUT_STAGE) $(call layout,6_final,flow/finish.tcl)
+	cp $(ECO_REPORTS)/scan_chains.txt $(TAPEOUT_REPORTS)/scan_chains.txt
+
+$(TAPEOUT_BUILD)/5_2_route.v $(TAPEOUT_BUILD)/5_2_route.spef: $(TAPEOUT_BUILD)/5_2_route.odb ;
+$(TAPEOUT_BUILD)/6_final.v $(TAPEOUT_BUILD)/6_final.def $(TAPEOUT_BUILD)/6_final.spef: $(TAPEOUT_BUILD)/6_final.odb ;
+
+# each mode's timing on the routed 1.2 database, as for 1.0
+$(TAPEOUT_REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)
+$(TAPEOUT_REPORTS)/route_shift_timing.txt: MODE_SDC = $(SDC_SHIFT)
+$(TAPEOUT_REPORTS)/route_%_timing.txt: LOGS := $(TAPEOUT_LOGS)
+$(TAPEOUT_REPORTS)/route_%_timing.txt: $(TAPEOUT_BUILD)/5_2_route.odb flow/mode_timing.tcl
+	MODE=$* MODE_DB=$(TAPEOUT_BUILD)/5_2_route.odb MODE_SPEF=$(TAPEOUT_BUILD)/5_2_route.spef MODE_SDC=$(MODE_SDC) \
+	  MODE_REPORT=$@ $(call layout,route_$*,flow/mode_timing.tcl)
+
+# the project's own checks on 1.2: floorplan, chains and spares, four-state reset, scan shift
+.PHONY: tapeout-check-def tapeout-checks tapeout-ci tapeout-ci-route
+TAPEOUT_CHECK = CHECK_DEF=$(TAPEOUT_BUILD)/6_final.def SPARE_MAP=$(TAPEOUT_REPORTS)/spare_map.txt \
+  SCAN_CHAIN_MAP=$(TAPEOUT_REPORTS)/scan_chains.txt CHECK_LOGS=$(TAPEOUT_LOGS)
+tapeout-check-def:
+	$(MAKE) check-def $(TAPEOUT_CHECK)
+
+tapeout-checks: $(TAPEOUT_BUILD)/6_final.odb
+	$(MAKE) tapeout-check-def
+	$(MAKE) xcheck RTL_FILES="$(ECO_RTL)" XCHECK=$(TAPEOUT_BUILD)/xcheck
+	$(MAKE) scancheck SCAN_NETLIST=$(TAPEOUT_BUILD)/6_final.v SCAN_CHAIN_MAP=$(TAPEOUT_REPORTS)/scan_chains.txt SCANCHECK=$(TAPEOUT_BUILD)/scancheck
+
+# 1.2 through detailed routing, then the router, net and slack checks, equivalence with the patched
+# RTL, and the scan shift on its routed netlist
+tapeout-ci-route: $(TAPEOUT_BUILD)/5_2_route.odb $(TAPEOUT_REPORTS)/route_func_timing.txt $(TAPEOUT_REPORTS)/route_shift_timing.txt
+	tclsh flow/check_route.tcl $(TAPEOUT_REPORTS) signoff/pending
+	$(MAKE) equivalence EQ_BUILD=$(TAPEOUT_BUILD) EQ_RTL="$(ECO_RTL)" EQ_NETLIST=$(TAPEOUT_BUILD)/5_2_route.v
+	$(MAKE) scancheck SCAN_NETLIST=$(TAPEOUT_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(TAPEOUT_BUILD)/scancheck
+
+tapeout-ci: tapeout-ci-route

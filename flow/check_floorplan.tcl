@@ -71,11 +71,13 @@ foreach side {west south east north} margin [list [expr {$core_left - [um [$die 
 }
 
 # placed utilization, cells and macros over the core
+set fill_cells $::env(FILL_CELLS)
 set placed_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} { incr unplaced }
+  if {[$master getName] in $fill_cells} continue
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
@@ -184,7 +186,7 @@ judge [expr {$crowded == 0}] "$crowded rows inside a macro halo of $halo um"
 # cells in the channels
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
   set box [$inst getBBox]
   set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
   set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
@@ -291,6 +293,7 @@ if {![catch {open $scan_map} map_file]} {
 judge [expr {[array size mapped] == $target_chains}] "[array size mapped] chains in the scan map $scan_map"
 set lengths {}
 set stitched 0
+array set chained {}
 set chain_ends {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -304,6 +307,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   while {$step ne "" && [string match *dbInst* $step] && $length <= $scan_flops} {
     incr length
     set last $step
+    set chained([$step getName]) 1
     set step [next_flop [[$step findITerm Q] getNet]]
   }
   set ends_right [expr {$step ne "" && [string match *dbBTerm* $step] && [$step getName] eq "scan_out\[$chain\]"}]
@@ -322,6 +326,133 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 judge [expr {[llength $lengths] == $target_chains && $longest - $shortest <= 1}] \
   "[llength $lengths] chains of $shortest to $longest flip-flops"
-judge [expr {$stitched == $scan_flops && $scan_flops > 0}] "$stitched of $scan_flops scan flip-flops on the chains"
+
+# spare groups of a release that adds them, each cell tied within its group and the flip-flops on no chain
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+set spare_flops 0
+if {$spare_map ne ""} {
+  set groups {}
+  set unread {}
+  if {[catch {open $spare_map} map_file]} {
+    lappend unread $map_file
+  } else {
+    foreach line [split [read $map_file] \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {[regexp {^group\s+(\S+)\s+x\s+[-0-9.]+\s+y\s+[-0-9.]+\s+cells\s+(\S.*)$} $line -> group cells]} {
+        lappend groups $group $cells
+      } else {
+        lappend unread $line
+      }
+    }
+    close $map_file
+  }
+  judge [expr {![llength $unread] && [llength $groups]}] \
+    "[expr {[llength $groups] / 2}] spare groups and [llength $unread] unread lines in the spare map $spare_map [join [lrange $unread 0 2]]"
+
+  array set kind_masters [list nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1 mux sg13g2_mux2_1 \
+    aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 xor sg13g2_xor2_1 flop $scan_cells tielo sg13g2_tielo]
+  # the spare clock leaf is of the tree's leaf kind, a buffer or an inverter of the library
+  set kind_masters(leaf) {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} { lappend kind_masters(leaf) [$master getName] }
+    }
+  }
+  array set spare {}
+  set listed 0
+  set missing {}
+  set misfits {}
+  set spare_area 0.0
+  set spare_pins 0
+  set untied {}
+  set driving {}
+  set stray_ties {}
+  foreach {group cells} $groups {
+    set prefix "spare_${group}_"
+    set members {}
+    set ties {}
+    set logic {}
+    foreach name $cells {
+      incr listed
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend missing $name
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set kind ""
+      if {[string first $prefix $name] == 0} {
+        regexp {^([a-z]+)\d+$} [string range $name [string length $prefix] end] -> kind
+      }
+      if {![info exists kind_masters($kind)] || $master ni $kind_masters($kind) || [info exists spare($name)]} {
+        lappend misfits "$name $master"
+      }
+      set spare($name) 1
+      dict set members $name 1
+      set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      if {$master eq "sg13g2_tielo"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend ties [$iterm getNet] }
+        }
+        continue
+      }
+      if {$master in $scan_cells} { incr spare_flops }
+      lappend logic $inst
+    }
+
+    # inputs on a tie net of the group, outputs open
+    foreach inst $logic {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          incr spare_pins
+          if {$net eq "NULL" || $net ni $ties} { lappend untied $pin }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          lappend driving $pin
+        }
+      }
+    }
+
+    # a tie net that reaches beyond its group would hold live logic
+    foreach net $ties {
+      foreach iterm [$net getITerms] {
+        if {![dict exists $members [[$iterm getInst] getName]]} { lappend stray_ties "[$net getName] [[$iterm getInst] getName]" }
+      }
+      foreach bterm [$net getBTerms] { lappend stray_ties "[$net getName] [$bterm getName]" }
+    }
+  }
+  set found [expr {$listed - [llength $missing]}]
+  judge [expr {![llength $missing] && $listed}] "$found of $listed spare cells of the map in the DEF [join [lrange $missing 0 5]]"
+  judge [expr {![llength $misfits]}] "[llength $misfits] spare cells off their group's names or their kind's master [join [lrange $misfits 0 5] ", "]"
+  set tied [expr {$spare_pins - [llength $untied]}]
+  judge [expr {![llength $untied] && $spare_pins}] "$tied of $spare_pins spare input pins tied to a tie cell of their group [join [lrange $untied 0 5]]"
+  judge [expr {![llength $driving]}] "[llength $driving] spare outputs driving a load [join [lrange $driving 0 5]]"
+  judge [expr {![llength $stray_ties]}] "[llength $stray_ties] loads outside their group on spare tie nets [join [lrange $stray_ties 0 5] ", "]"
+  puts [format "note  spare cells %.1f um2, utilization after placement %.4f with them and %.4f without" \
+    $spare_area [expr {$placed_area / $core_area}] [expr {($placed_area - $spare_area) / $core_area}]]
+
+  # chained flip-flops apart, every other scan flip-flop must be a spare
+  set strays {}
+  set spares_chained {}
+  set spares_off 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_cells} continue
+    set name [$inst getName]
+    if {[info exists chained($name)]} {
+      if {[info exists spare($name)]} { lappend spares_chained $name }
+    } elseif {[info exists spare($name)]} {
+      incr spares_off
+    } else {
+      lappend strays $name
+    }
+  }
+  judge [expr {![llength $strays]}] "[llength $strays] scan flip-flops off the chains outside the spare map [join [lrange $strays 0 5]]"
+  judge [expr {![llength $spares_chained] && $spares_off}] \
+    "$spares_off of $spare_flops spare flip-flops off the chains [join [lrange $spares_chained 0 5]]"
+}
+set functional [expr {$scan_flops - $spare_flops}]
+judge [expr {$stitched == $functional && $functional > 0}] "$stitched of $functional scan flip-flops on the chains"
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: pass"}]

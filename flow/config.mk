@@ -112,3 +112,8 @@ FILL_CELLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 GDS_FILES    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATFORM)/gds/$(m).gds)
 GDS_LAYER_MAP := $(PLATFORM)/sg13g2.map
 VIEW_CORNERS := slow typ fast
+
+# spare cells of release 1.2: a group about every 150 um each way, its footprint kept 10 um clear
+# of macro halos, channel keep-outs and capture strips so that legalisation leaves it outside them
+SPARE_PITCH     := 150
+SPARE_CLEARANCE := 10

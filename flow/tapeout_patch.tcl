@@ -1,0 +1,388 @@
+set ::clock_tree_built 1
+set stage_input $::env(TAPEOUT_START)
+source flow/load.tcl
+source flow/timing_report.tcl
+source flow/clock_report.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set build $::env(TAPEOUT_BUILD)
+set reports $::env(TAPEOUT_REPORTS)
+set max_fanout $::env(CLOCK_MAX_FANOUT)
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# every 1.1 instance and its placement status, for the locks around legalisation
+set frozen_status [dict create]
+set start_location [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_location [$inst getName] [$inst getLocation]
+}
+
+proc placed_area {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set area_before [placed_area]
+
+# nets whose pins change; their wires are routed again
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc is_tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"}
+}
+
+proc new_cell {master_name name x y} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} { error "tapeout: no master $master_name" }
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::new_insts $inst
+  return $inst
+}
+set new_insts {}
+
+global_route -start_incremental
+
+# 1. clock repair of the 1.1 bank bits. A register of the ECO that hangs above the leaves, on a net
+# that drives tree cells, gets a new leaf of the tree's own kind, hung on the parent net of the
+# nearest leaf whose parent has room under the fanout limit; a register driven straight by its clock
+# gate gets a leaf buffer beside it, as every 1.0 gate has.
+set eco_cells [split [string trim [read [open $::env(TAPEOUT_ECO_CELLS)]]] \n]
+
+# leaf nets below a net, each with its driver and its polarity against that net
+proc leaves_below {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net parity
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register_clock $iterm]} { set clocks_registers 1 }
+      if {![is_tree_cell $inst]} continue
+      set next [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
+      lappend queue [list [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet] $next]
+    }
+    set driver [driver_of $net]
+    if {$clocks_registers && $net ne $root && $driver ne "" && [is_tree_cell [$driver getInst]]} {
+      lappend found [list $net [$driver getInst] $parity]
+    }
+  }
+  return $found
+}
+
+set repaired {}
+set report [open $reports/tapeout_clock.txt w]
+foreach name $eco_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set net [$clock getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} { error "tapeout: clock net [$net getName] of $name has no driver" }
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} { set drives_tree 1 }
+  }
+  set from_gate [expr {[[$driver getInst] findITerm GCLK] ne "NULL"}]
+  lassign [centre $inst] x y
+
+  if {$drives_tree} {
+    set best ""
+    set best_distance 0
+    foreach leaf [leaves_below $net] {
+      lassign $leaf leaf_net leaf_driver parity
+      if {$parity} continue
+      set parent [[$leaf_driver findITerm A] getNet]
+      if {[loads $parent] >= $max_fanout} continue
+      lassign [centre $leaf_driver] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $parent $leaf_driver]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "tapeout: no leaf with room below [$net getName] for $name" }
+    lassign $best parent leaf_driver
+    set master [[$leaf_driver getMaster] getName]
+    set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+    set note "a sibling of [$leaf_driver getName]"
+  } elseif {$from_gate && [loads $net] == 1} {
+    set parent $net
+    set master $::env(CLOCK_LEAF_BUFFER)
+    set output X
+    set note "below [[$driver getInst] getName]"
+  } else {
+    continue
+  }
+
+  set buffer [new_cell $master "clkbuf_repair_[llength $repaired]" $x $y]
+  set leaf [odb::dbNet_create $block "clknet_repair_[llength $repaired]"]
+  $leaf setSigType CLOCK
+  attach $buffer A $parent
+  attach $buffer $output $leaf
+  attach $inst CLK $leaf
+  lappend repaired [$buffer getName]
+  puts $report "$name from [$net getName] to [$buffer getName] ($master) on [$parent getName], $note"
+}
+close $report
+puts "tapeout: [llength $repaired] clock pins moved to new leaves"
+
+# 2. spare cells, one group on each point of a grid over the core that is clear of the macros and
+# their halos, the channel keep-outs and the capture-register strips
+set spare_pitch $::env(SPARE_PITCH)
+set spare_clearance [dbu $::env(SPARE_CLEARANCE)]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [dbu $::env(PIN_HALO)]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc clear_of_keepouts {left bottom right top} {
+  foreach box $::keepouts {
+    lassign $box box_left box_bottom box_right box_top
+    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} { return 0 }
+  }
+  return 1
+}
+
+set group_cells {
+  nand sg13g2_nand2_1 2
+  nor sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  mux sg13g2_mux2_1 1
+  aoi sg13g2_a21oi_1 1
+  oai sg13g2_o21ai_1 1
+  xor sg13g2_xor2_1 1
+  leaf LEAF 1
+  flop sg13g2_sdfrbpq_1 1
+}
+
+# the spare clock buffer is of the tree's most common leaf kind, which is an inverter where the
+# tree builder ends its branches in inverters
+set leaf_kinds [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_tree_cell [$driver getInst]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      dict incr leaf_kinds [[[$driver getInst] getMaster] getName]
+      break
+    }
+  }
+}
+set leaf_kind ""
+set leaf_count 0
+foreach kind [lsort [dict keys $leaf_kinds]] {
+  if {[dict get $leaf_kinds $kind] > $leaf_count} {
+    set leaf_kind $kind
+    set leaf_count [dict get $leaf_kinds $kind]
+  }
+}
+puts "tapeout: leaf drivers of the tree $leaf_kinds, spare clock buffers are $leaf_kind"
+
+set columns [expr {max(1, round([um [$core dx]] / $spare_pitch))}]
+set rows [expr {max(1, round([um [$core dy]] / $spare_pitch))}]
+set step_x [expr {[$core dx] / double($columns)}]
+set step_y [expr {[$core dy] / double($rows)}]
+set half_width [dbu 30]
+set half_height [dbu 8]
+set groups {}
+set spares {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    # the grid point, or where a macro or keep-out covers it, the nearest clear point of its square
+    set found 0
+    foreach {shift_x shift_y} {0 0 0.25 0 -0.25 0 0 0.25 0 -0.25 0.25 0.25 -0.25 0.25 0.25 -0.25 -0.25 -0.25
+                               0.4 0 -0.4 0 0 0.4 0 -0.4 0.4 0.4 -0.4 0.4 0.4 -0.4 -0.4 -0.4} {
+      set x [expr {round([$core xMin] + ($column + 0.5 + $shift_x) * $step_x)}]
+      set y [expr {round([$core yMin] + ($row + 0.5 + $shift_y) * $step_y)}]
+      if {[clear_of_keepouts [expr {$x - $half_width - $spare_clearance}] [expr {$y - $half_height - $spare_clearance}] \
+            [expr {$x + $half_width + $spare_clearance}] [expr {$y + $half_height + $spare_clearance}]]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} continue
+    set group "${column}_${row}"
+    set prefix "spare_${group}_"
+    set cells {}
+    set offset [expr {-$half_width}]
+    foreach {kind master count} $group_cells {
+      if {$master eq "LEAF"} { set master $leaf_kind }
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [new_cell $master "$prefix$kind$index" [expr {$x + $offset}] $y]
+        set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+        lappend cells $inst
+      }
+    }
+
+    # every input through a tie cell of the group, a tie cell to each eight
+    set inputs {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+    }
+    set ties [expr {([llength $inputs] + $max_fanout - 1) / $max_fanout}]
+    for {set tie 0} {$tie < $ties} {incr tie} {
+      set inst [new_cell sg13g2_tielo "${prefix}tielo$tie" [expr {$x + $offset}] $y]
+      set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+      set net [odb::dbNet_create $block "${prefix}tie$tie"]
+      [$inst findITerm L_LO] connect $net
+      touch $net
+      foreach iterm [lrange $inputs [expr {$tie * $max_fanout}] [expr {($tie + 1) * $max_fanout - 1}]] {
+        $iterm connect $net
+      }
+      lappend cells $inst
+    }
+    lappend groups [list $group $cells]
+    lappend spares {*}$cells
+  }
+}
+puts "tapeout: [llength $groups] spare groups of [expr {[llength $spares] / max(1, [llength $groups])}] cells on a grid of $columns by $rows"
+
+# 3. legalisation of the new cells with every 1.1 cell locked
+global_connect
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_status [$inst getName]]} { $inst setPlacementStatus [dict get $frozen_status [$inst getName]] }
+}
+check_placement -verbose
+
+# spares stay out of the keep-outs once legalised, and no later repair takes them
+set astray {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  if {![clear_of_keepouts [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend astray [$inst getName] }
+  $inst setDoNotTouch 1
+}
+if {[llength $astray]} { error "tapeout: spares legalised into a keep-out: [lrange $astray 0 9]" }
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+# the spare map: group, position of its first cell and its cells
+set map [open $reports/spare_map.txt w]
+puts $map "# spare map written by flow/tapeout_patch.tcl: group, position of the group's first cell in um, cells"
+foreach entry $groups {
+  lassign $entry group cells
+  lassign [[lindex $cells 0] getLocation] x y
+  puts $map [format "group %s x %.3f y %.3f cells %s" $group [um $x] [um $y] [join [lmap inst $cells { $inst getName }] " "]]
+}
+close $map
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_location $name] && [dict get $start_location $name] ne [$inst getLocation]} { incr moved }
+}
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set area_after [placed_area]
+set report [open $reports/tapeout_cells.txt w]
+foreach inst $new_insts { puts $report [$inst getName] }
+close $report
+set summary [format "tapeout: at placement %d cells added (%d spares in %d groups, %d clock leaves), 0 removed, %d moved, %d nets touched; spare area %.0f um2; utilization %.4f before, %.4f after" \
+  [llength $new_insts] [llength $spares] [llength $groups] [llength $repaired] $moved [dict size $touched] $spare_area \
+  [expr {$area_before / $core_area}] [expr {$area_after / $core_area}]]
+puts $summary
+set report [open $reports/tapeout_place.txt w]
+puts $report $summary
+close $report
+write_db $build/tapeout_1_place.odb
+
+# clock arrivals at placement, with the bank bits
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+report_register_clocks $reports/tapeout_place_register_clocks.txt
+set report [open $reports/tapeout_place_bank_bits.txt w]
+foreach name {u_config.shadow_output_range$_DFF_PN0_ u_config.pending_output_range$_DFF_PN0_ u_config.out_output_range$_DFF_PN0_} {
+  set pin [get_pins $name/CLK]
+  puts $report [format "%s slow late %.3f fast early %.3f" $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $report
+if {[info exists ::env(TAPEOUT_TRIAL)]} { exit }
+
+# 4. incremental global route of every net whose pins changed
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+global_route -end_incremental
+puts "tapeout: [dict size $touched] nets touched, $rerouted of them had wires"
+write_db $build/tapeout_2_grt.odb
