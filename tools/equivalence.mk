@@ -1,5 +1,5 @@
 # Equivalence of a layout netlist with the RTL by eqcheck (EQ_BUILD and EQ_RTL name the ECO's build
-# and patched RTL), in two proofs: the synthesized netlist
+# and patched RTL, EQ_WORK a release's own folder where its synthesis is another's), in two proofs: the synthesized netlist
 # against the RTL, then the layout netlist against the synthesized one, register by register. A
 # single proof from the RTL to the routed netlist took over 13 minutes; the two take about one.
 # eqcheck refuses inputs in its working folder and paths through a symbolic link, so each proof runs
@@ -14,7 +14,8 @@ EQ_TOOL    := eqcheck
 EQ_BUILD   ?= $(BUILD)
 EQ_RTL     ?= $(RTL_FILES)
 EQ_NETLIST ?= $(EQ_BUILD)/6_final.v
-EQ_DIR      = $(realpath $(EQ_BUILD))/eqcheck
+EQ_WORK    ?= $(EQ_BUILD)
+EQ_DIR      = $(realpath $(EQ_WORK))/eqcheck
 EQ_LIBS     = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 EQ_BUDGET  := 1800
 
