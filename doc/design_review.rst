@@ -206,3 +206,90 @@ database, was reviewed in the same way against the requirements and the released
        swept 1.0 cell is listed under ``except`` by ``make eco-frozen``.
      - ``frozen`` and ``goals`` of the ECO's sign-off
      - passed (release 1.1 run, commit 7ec31f6)
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2, the tape-out database with spare cells, the clock of the 1.1 bank bits
+repaired and hand-off views at sign-off's RC corners, was reviewed in the same way against the
+requirements and the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - TO-1
+     - The floorplan check requires every scan flip-flop on a chain. About 150 spare scan
+       flip-flops off the chains would make it report 12,739 of about 12,890, so it would fail on
+       every 1.2 layout.
+     - serious
+     - The check reads the spare map and counts its flip-flops apart from the chained ones. It
+       still fails on any other scan flip-flop off the chains, on a spare input that is not tied
+       to a tie cell of its group, and on a spare output that drives a load.
+     - the floorplan check on the 1.2 layout; sign-off faults ``scan_flop_unstitched`` and
+       ``spare_clock_open`` of the 1.2 configuration
+     - open
+   * - TO-2
+     - The view script averages each register's early and late clock arrival. A spare flip-flop
+       with its clock tied returns an infinite arrival, Tcl stops with a domain error and no
+       hand-off constraints can be made; the clock report's spread reads infinite.
+     - serious
+     - Every register-clock measurement takes only pins that a clock reaches. The 1.0 and 1.1
+       views still rebuild byte for byte.
+     - the 1.2 view build and clock report; the ``rebuilt`` checks of 1.0 and 1.1
+     - open
+   * - TO-3
+     - Sign-off's clock-tree comparison lists every instance with a clock pin, tied or not, so
+       the spare flip-flops appear as added; a structure listing for them would match no finding
+       and fail as unused.
+     - serious
+     - ``spare_*`` is listed under the frozen table's ``except`` with its reason, and no structure
+       entry is written.
+     - ``frozen`` and ``structure`` of the 1.2 sign-off run
+     - open
+   * - TO-4
+     - The shadow bit's gate is the kit's only clock gate with a test enable and has one size,
+       so sizing it changes nothing and its flip-flop keeps about 110 ps of clock slew at typical;
+       the project's clock report has no slew figure and its spread is not sign-off's skew.
+     - serious
+     - The shadow gate gets a leaf buffer beside its flip-flop, as every 1.0 gate has, and the
+       1.2 configuration sets goals on sign-off's ``clock_skew_ns`` (at most 0.40) and
+       ``clock_slew_ps`` (at most 70).
+     - ``goals`` and ``clocks`` of the 1.2 sign-off run
+     - open
+   * - TO-5
+     - A 15 ps bound at every port cannot hold whatever the extraction: ``vrst_n`` reads 1.59 ns
+       more slack in the model, since its bound ends inside the block and the recovery arc
+       carries the clock latency, and ``vtg_line_start`` up to 35 ps more hold from its lumped
+       0.242 pF pin load. The flow's extraction also lacks sign-off's via resistances.
+     - serious
+     - The bound applies to ports with a port budget. ``vrst_n`` is outside it with its reason,
+       and ``vtg_line_start``'s figure and cause are recorded. The extraction of each corner uses
+       sign-off's RC rules, scaling and via resistances.
+     - read-back of the 1.2 views against the 1.2 sign-off run, port by port, in every mode and
+       corner
+     - open
+
+   * - TO-6
+     - Found while the 1.1 views were read back at sign-off's corners, after the review: a timing
+       model lumps whatever the clock pin carries. With the 393 um wire from the ``vclk`` pin to
+       the tree's root on the pin (428 ohm at sign-off's extraction, against 305 ohm in 1.0, since
+       the 1.1 router moved it), the model's clock came up to 16.4 ps late at the slow corner, so
+       inputs read more setup and outputs more hold than sign-off, over the 15 ps bound.
+     - serious
+     - A clock input buffer of the root's size (``sg13g2_buf_16``) beside the ``vclk`` pin drives
+       the wire to the root, and is listed with the root under the clock tree's ``except``. Routing
+       the wire again alone gave 386 ohm and 15 ps, still at the bound.
+     - read-back of the 1.2 views against the 1.2 sign-off run
+     - open
+
+Smaller points taken into the plan: spare names carry an index within the group, the spare
+flip-flop's reset pin is tied, spares keep clear of the capture-register strips, each group has a
+clock buffer of the tree's leaf kind, the nets-rerouted goal follows the nets that the trial
+touches, and a new leaf is hung where its parent has room under the fanout limit of 8.

@@ -391,6 +391,59 @@ from the cells that the ECO hung on the tree and the cells it swept. ``make eco-
 ``make eco-checks`` hold the ECO to the routing check, equivalence with the patched RTL and the
 floorplan, four-state reset and scan shift checks.
 
+Release 1.2 stage
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built on the routed 1.1 database before fill (``build/oneida_scl_eco/5_2_route.odb``)
+and changes nothing that a port or a test shows. It repairs the clock of the two 1.1 bank bits
+that hung above the leaves and adds spare cells for later metal-only changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - clock repair
+     - ``flow/tapeout_patch.tcl``
+     - Each register that the ECO added is followed to its clock net. One on a net that drives
+       tree cells (``out_output_range`` on the output gate's root net) gets a new leaf of the same
+       master as its nearest leaf, on that leaf's parent net, which has room under the fanout
+       limit of 8, so it takes a leaf's arrival and polarity. One driven straight by its clock
+       gate (``shadow_output_range``) gets a leaf buffer beside it, as every 1.0 gate has. The
+       moves are listed in ``reports/tapeout_clock.txt``.
+   * - spares
+     - ``flow/tapeout_patch.tcl``
+     - One group on each square of a grid of about 150 um (``SPARE_PITCH``), at the square's
+       centre, or the nearest clear point of the square where a macro, its halo, a channel
+       keep-out or a capture-register strip covers the centre, with 10 um to spare
+       (``SPARE_CLEARANCE``). Each group holds two NAND2, two NOR2 and two inverters, one MUX2,
+       AOI21, OAI21 and XOR2, a clock leaf of the tree's most common leaf kind, a scan flip-flop
+       with reset, and the tie cells that hold every input low, one to each eight inputs. Outputs
+       are open, the flip-flop joins no chain, and every spare is marked do-not-touch.
+   * - placement
+     - ``flow/tapeout_patch.tcl``
+     - Legalizes the new cells with every 1.1 cell locked, stops if a spare lands in a keep-out,
+       and writes the spare map (``reports/spare_map.txt``) and the figures at placement
+       (``reports/tapeout_place.txt``). ``make tapeout-trial`` stops here.
+   * - global route
+     - ``flow/tapeout_patch.tcl``
+     - Routes the touched and new nets in the incremental session opened before the changes.
+   * - detailed route
+     - ``flow/tapeout_route.tcl``
+     - As for the ECO, with the 1.1 cells held and locked.
+   * - fill and views
+     - ``flow/finish.tcl``
+     - As in 1.0; ``make tapeout-views`` makes the views from an extraction at each of sign-off's
+       RC corners (see Corners and views).
+
+Spare names are ``spare_<column>_<row>_<kind><index>``, with kinds ``nand``, ``nor``, ``inv``,
+``mux``, ``aoi``, ``oai``, ``xor``, ``leaf``, ``flop`` and ``tielo``, so a later metal-only change
+finds them by name and position. The tree ends most branches in inverters (1,208 of its 1,724
+leaf drivers are ``sg13g2_inv_4``), so the spare clock leaf is that inverter. ``make
+tapeout-checks`` runs the floorplan check with the spare map, and the four-state reset and scan
+shift checks on the 1.2 netlist.
+
 Routing check
 ~~~~~~~~~~~~~
 
@@ -570,7 +623,15 @@ settings to the targets above. It fails on any of these:
   flip-flop, a scan flip-flop outside the chains, or a chain that ends on the synchronizer's first
   stage.
 
-It also prints the utilization after placement and the number of cells legalized into channels.
+It also prints the utilization after placement and the number of cells legalized into channels,
+both without fill cells, so that a filled DEF reads as the placed one. ``CHECK_LOGS`` names the
+folder of its log, which the ECO and 1.2 checks set to their own build folders.
+
+With a spare map (``SPARE_MAP``, release 1.2) the check counts the map's flip-flops apart from the
+chained ones and also fails on a spare missing from the DEF, a spare whose name or master does not
+fit its kind, a spare input that is open or not on a tie net of its own group, a spare output that
+drives a load, a tie net that leaves its group, a spare flip-flop on a chain, or any other scan
+flip-flop off the chains. It notes the spare area and the utilization with and without spares.
 
 The check was seen to fail on bad inputs: a placed DEF with ``u_kernel_luma`` moved 25 um west
 failed four items (the channels to both slot 4 macros, the back-to-back alignment of the kernel

@@ -22,6 +22,11 @@ proc clock_source {net} {
   return $source
 }
 
+# Spare flip-flops have their clock pin tied off, and no clock reaches them.
+proc clocked {pin} {
+  llength [get_property [get_pins $pin] clocks]
+}
+
 proc clock_arrival {pin edge} {
   get_property [get_pins $pin] arrival_${edge}_rise
 }
@@ -47,6 +52,7 @@ proc report_macro_clocks {file} {
       foreach sink [[$pin getNet] getITerms] {
         if {[[$sink getMTerm] getName] ne "D"} continue
         set clock_pin "[[$sink getInst] getName]/CLK"
+        if {![clocked $clock_pin]} continue
         lappend late [clock_arrival $clock_pin max]
         lappend early [clock_arrival $clock_pin min]
       }
@@ -71,6 +77,7 @@ proc report_register_clocks {file} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
     set pin "[$inst getName]/CLK"
+    if {![clocked $pin]} continue
     set arrival [clock_arrival $pin max]
     set unit [lindex [split [$inst getName] .] 0]
     set source [clock_source [$clock getNet]]
@@ -123,7 +130,9 @@ proc judge_macro_leads {file} {
     foreach pin [$inst getITerms] {
       if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
       foreach sink [[$pin getNet] getITerms] {
-        if {[[$sink getMTerm] getName] eq "D"} { lappend captures "[[$sink getInst] getName]/CLK" }
+        if {[[$sink getMTerm] getName] eq "D" && [clocked "[[$sink getInst] getName]/CLK"]} {
+          lappend captures "[[$sink getInst] getName]/CLK"
+        }
       }
     }
     set inputs [get_pins [list $macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN]]
@@ -131,7 +140,7 @@ proc judge_macro_leads {file} {
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
       if {[get_property $pin is_port]} continue
       set clock_pin "[get_full_name [get_property $pin instance]]/CLK"
-      if {[llength [get_pins -quiet $clock_pin]]} { lappend launches $clock_pin }
+      if {[llength [get_pins -quiet $clock_pin]] && [clocked $clock_pin]} { lappend launches $clock_pin }
     }
     if {![llength $captures] || ![llength $launches]} {
       error "macro leads: $macro has [llength $captures] capture and [llength $launches] launching registers"

@@ -113,7 +113,22 @@ GDS_FILES    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PLATF
 GDS_LAYER_MAP := $(PLATFORM)/sg13g2.map
 VIEW_CORNERS := slow typ fast
 
+# Views at sign-off's RC corners follow its corner extraction: the kit's rules with the cut
+# resistances below (ohms per cut, as in the technology LEF, where the flow's database holds a tenth
+# of them on Via1 to TopVia2), and every capacitance, coupling included, scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, since the rules are nominal only. Resistance is not scaled.
+RCX_CUT_RESISTANCE := Cont:22 Via1:20 Via2:20 Via3:20 Via4:20 TopVia1:4 TopVia2:2.2
+RCX_CAP_slow := 1.12
+RCX_CAP_typ  := 1.0
+RCX_CAP_fast := 0.88
+RCX_RES_slow := 1.0
+RCX_RES_typ  := 1.0
+RCX_RES_fast := 1.0
+
 # spare cells of release 1.2: a group about every 150 um each way, its footprint kept 10 um clear
 # of macro halos, channel keep-outs and capture strips so that legalisation leaves it outside them
 SPARE_PITCH     := 150
 SPARE_CLEARANCE := 10
+
+# release 1.2's clock input buffer, beside the vclk pin, of the size of the tree's root
+CLOCK_INPUT_BUFFER := sg13g2_buf_16

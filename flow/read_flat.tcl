@@ -2,9 +2,19 @@ read_liberty $::env(READ_LIB)
 foreach lib $::env(READ_MACRO_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(BUILD)/handoff/$::env(DESIGN).v
+
+# the hand-off netlist and SPEF, unless another layout's are named
+set netlist $::env(BUILD)/handoff/$::env(DESIGN).v
+if {[info exists ::env(READ_NETLIST)]} {
+  set netlist $::env(READ_NETLIST)
+}
+set spef $::env(BUILD)/handoff/$::env(DESIGN).spef
+if {[info exists ::env(READ_SPEF)]} {
+  set spef $::env(READ_SPEF)
+}
+read_verilog $netlist
 link_design $::env(DESIGN)
-read_spef $::env(BUILD)/handoff/$::env(DESIGN).spef
+read_spef $spef
 
 # the mode's own constraints count from the register nearest the mean, the hand-off copy from the
 # corner's figures

@@ -178,6 +178,33 @@ foreach name $eco_cells {
 close $report
 puts "tapeout: [llength $repaired] clock pins moved to new leaves"
 
+
+# A clock input buffer beside the vclk pin drives the wire to the root of the tree, so that the pin
+# carries one small input. A timing model lumps whatever the pin carries, and with the 393 um wire
+# to the root on the pin its clock came 15 ps late at the slow corner.
+set clock_port [$block findBTerm vclk]
+set clock_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set loads_of_port {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads_of_port [list [$iterm getInst] [[$iterm getMTerm] getName]] }
+}
+set input_buffer [new_cell $::env(CLOCK_INPUT_BUFFER) clkbuf_input_vclk [expr {[$core xMin] + [dbu 2]}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set inner [odb::dbNet_create $block clknet_input_vclk]
+$inner setSigType CLOCK
+if {[$clock_net getNonDefaultRule] ne "NULL"} { $inner setNonDefaultRule [$clock_net getNonDefaultRule] }
+set report [open $reports/tapeout_clock.txt a]
+foreach load $loads_of_port {
+  lassign $load inst pin
+  attach $inst $pin $inner
+  puts $report "[$inst getName] from vclk to clkbuf_input_vclk ($::env(CLOCK_INPUT_BUFFER)) beside the vclk pin"
+}
+close $report
+attach $input_buffer A $clock_net
+attach $input_buffer X $inner
+lappend repaired [$input_buffer getName]
+
 # 2. spare cells, one group on each point of a grid over the core that is clear of the macros and
 # their halos, the channel keep-outs and the capture-register strips
 set spare_pitch $::env(SPARE_PITCH)
@@ -351,7 +378,7 @@ set area_after [placed_area]
 set report [open $reports/tapeout_cells.txt w]
 foreach inst $new_insts { puts $report [$inst getName] }
 close $report
-set summary [format "tapeout: at placement %d cells added (%d spares in %d groups, %d clock leaves), 0 removed, %d moved, %d nets touched; spare area %.0f um2; utilization %.4f before, %.4f after" \
+set summary [format "tapeout: at placement %d cells added (%d spares in %d groups, %d clock buffers), 0 removed, %d moved, %d nets touched; spare area %.0f um2; utilization %.4f before, %.4f after" \
   [llength $new_insts] [llength $spares] [llength $groups] [llength $repaired] $moved [dict size $touched] $spare_area \
   [expr {$area_before / $core_area}] [expr {$area_after / $core_area}]]
 puts $summary

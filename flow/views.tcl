@@ -13,7 +13,11 @@ source $::env(RC_RULES)
 # then again by whatever drives the block at the top.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(BUILD)/6_final.spef
+set spef $::env(BUILD)/6_final.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef $::env(VIEW_SPEF)
+}
+read_spef $spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_OUTPUT)
 
@@ -32,6 +36,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
   set register [get_pins [$inst getName]/CLK]
+  # spare flip-flops have their clock tied off, and no clock arrives there
+  if {![llength [get_property $register clocks]]} continue
   set low [get_property $register arrival_min_rise]
   set high [get_property $register arrival_max_rise]
   lappend early $low

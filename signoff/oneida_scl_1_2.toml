@@ -912,8 +912,11 @@ except = [
   "u_config.shadow_output_range$_DFF_PN0_",
   "clkbuf_repair_0",
   "clkbuf_repair_1",
+  # the clock input buffer beside the vclk pin, and the tree's root, which it drives
+  "clkbuf_input_vclk",
+  "clkbuf_0_vclk",
 ]
-reason = "release 1.2 adds spare cells for metal-only changes and gives the two 1.1 bank bits that hung above the leaves a leaf buffer each, as flow/tapeout_patch.tcl reports in tapeout_clock.txt and spare_map.txt"
+reason = "release 1.2 adds spare cells for metal-only changes and gives the two 1.1 bank bits that hung above the leaves a leaf buffer each and the clock pin an input buffer, as flow/tapeout_patch.tcl reports in tapeout_clock.txt and spare_map.txt"
 
 # Bounds from the stage's trial at placement: 2,306 cells added (2,304 spares in 144 groups and two
 # clock leaves), none removed or moved, 581 nets touched (576 spare tie nets and five clock nets).
