@@ -340,12 +340,13 @@ eco-ci: eco-src | $(LOGS)
 	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
 
 # every stage of 1.0, of the 1.1 ECO and of the 1.2 stage from empty build folders to GDS and the
-# hand-off views, then the three full sign-off runs, two at a time (SIGNOFF_JOBS), each on its own
-# threads, since one run's rule decks take up to 18 GB, and the project's own checks on each
-# (SIGNOFF_FLAGS=--record renews their rows of runs/signoff.csv)
+# hand-off views, then the three full sign-off runs and the project's own checks on each
+# (SIGNOFF_FLAGS=--record renews their rows of runs/signoff.csv). The runs go one at a time
+# (SIGNOFF_JOBS), since two side by side took 46.6 GB of the machine's 48 while both checked their
+# rule decks.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 5
-SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_JOBS ?= 1
 SIGNOFF_RUNS = $(DESIGN)_1_2:$(TAPEOUT_BUILD) $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD)
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(TAPEOUT_BUILD)

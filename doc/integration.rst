@@ -87,15 +87,53 @@ in the build folder) and the clock arrivals from the report that each model's se
 Releases
 ~~~~~~~~
 
-Two releases are kept side by side. Release 1.0 is the routed design of the frozen RTL; its LEF
-and models are ``views/oneida_scl.lef`` and ``views/oneida_scl_CORNER.lib``. Release 1.1 adds the
-``OUTPUT_RANGE`` register (``doc/interface.rst``) as an ECO on the 1.0 layout; its LEF and models
-are in ``views/1.1/`` under the same names, and ``make eco-views`` builds all of its views in
-``build/oneida_scl_eco/handoff``. The ECO keeps the ports, pins, pin order, outline, every 1.0
-cell's place and the clock tree, so a top built on the 1.0 abstract takes 1.1 without a change of
-floorplan. The port registers keep their cells and places, and the 1.1 models are built the same
-way from the ECO's database. The figures below are those of 1.0; the 1.1 models were not read back
-with ``make read-views``.
+Three releases are kept side by side, and release 1.2 is the one for tape-out. Release 1.0 is the
+routed design of the frozen RTL; its LEF and models are ``views/oneida_scl.lef`` and
+``views/oneida_scl_CORNER.lib``. Release 1.1 adds the ``OUTPUT_RANGE`` register
+(``doc/interface.rst``) as an ECO on the 1.0 layout; its LEF and models are in ``views/1.1/`` under
+the same names, and ``make eco-views`` builds all of its views in ``build/oneida_scl_eco/handoff``.
+Both rest on the flow's one nominal extraction.
+
+Release 1.2 is 1.1's function on a layout prepared for tape-out: 144 groups of spare cells for
+later metal-only changes (:doc:`floorplan`, Release 1.2 stage), the clock of the two 1.1 bank bits
+moved onto leaves of the tree, and a clock input buffer beside the ``vclk`` pin. Its LEF, models
+and constraints are in ``views/1.2/``. ``make tapeout-views`` builds them, with the GDS, the
+netlist and a SPEF for each corner (``oneida_scl_CORNER.spef``), in
+``build/oneida_scl_1_2/handoff``; the repository keeps no netlist or SPEF, so those two come from
+that build. Each 1.2 model and SPEF comes from an extraction at its own sign-off RC corner, with
+the kit's rules and cut resistances and the capacitance scaled by 1.12 at the slow corner and 0.88
+at the fast one, as sign-off extracts. There is no nominal SPEF in 1.2.
+
+Every release keeps the ports, pins, pin order and outline of 1.0, so a top built on the 1.0
+abstract takes 1.1 and 1.2 without a change of floorplan. The clock input buffer of 1.2 lowers the
+``vclk`` pin's load in the slow model from 0.090 pF to 0.020 pF and adds about 0.07 ns to the
+clock arrival at the registers. The hand-off constraints of 1.2 carry its own arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early mean (ns)
+     - Late mean (ns)
+     - Registers, midway between early and late (ns)
+   * - slow
+     - 1.831
+     - 2.024
+     - 1.823 to 2.209
+   * - typ
+     - 1.206
+     - 1.333
+     - 1.205 to 1.420
+   * - fast
+     - 0.853
+     - 0.943
+     - 0.838 to 0.996
+
+At every port with a budget, in both modes and at every corner, the 1.2 models give slack within
+2.6 ps of the sign-off run of the 1.2 layout (``make tapeout-read-signoff``; the release record
+gives the run). ``vrst_n`` and ``vtg_line_start`` stand outside that bound for the reasons given
+below. The rest of this section gives the figures of 1.0, whose models rest on nominal
+extraction.
 
 Views
 ~~~~~
