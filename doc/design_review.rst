@@ -234,7 +234,7 @@ requirements and the released design.
        to a tie cell of its group, and on a spare output that drives a load.
      - the floorplan check on the 1.2 layout; sign-off faults ``scan_flop_unstitched`` and
        ``spare_clock_open`` of the 1.2 configuration
-     - open
+     - passed (release 1.2 run, commit febc862)
    * - TO-2
      - The view script averages each register's early and late clock arrival. A spare flip-flop
        with its clock tied returns an infinite arrival, Tcl stops with a domain error and no
@@ -243,7 +243,7 @@ requirements and the released design.
      - Every register-clock measurement takes only pins that a clock reaches. The 1.0 and 1.1
        views still rebuild byte for byte.
      - the 1.2 view build and clock report; the ``rebuilt`` checks of 1.0 and 1.1
-     - open
+     - passed (release 1.2 run, commit febc862)
    * - TO-3
      - Sign-off's clock-tree comparison lists every instance with a clock pin, tied or not, so
        the spare flip-flops appear as added; a structure listing for them would match no finding
@@ -252,7 +252,7 @@ requirements and the released design.
      - ``spare_*`` is listed under the frozen table's ``except`` with its reason, and no structure
        entry is written.
      - ``frozen`` and ``structure`` of the 1.2 sign-off run
-     - open
+     - passed (release 1.2 run, commit febc862)
    * - TO-4
      - The shadow bit's gate is the kit's only clock gate with a test enable and has one size,
        so sizing it changes nothing and its flip-flop keeps about 110 ps of clock slew at typical;
@@ -262,7 +262,7 @@ requirements and the released design.
        1.2 configuration sets goals on sign-off's ``clock_skew_ns`` (at most 0.40) and
        ``clock_slew_ps`` (at most 70).
      - ``goals`` and ``clocks`` of the 1.2 sign-off run
-     - open
+     - passed (release 1.2 run, commit febc862)
    * - TO-5
      - A 15 ps bound at every port cannot hold whatever the extraction: ``vrst_n`` reads 1.59 ns
        more slack in the model, since its bound ends inside the block and the recovery arc
@@ -274,7 +274,7 @@ requirements and the released design.
        sign-off's RC rules, scaling and via resistances.
      - read-back of the 1.2 views against the 1.2 sign-off run, port by port, in every mode and
        corner
-     - open
+     - passed (release 1.2 run, commit febc862)
 
    * - TO-6
      - Found while the 1.1 views were read back at sign-off's corners, after the review: a timing
@@ -287,7 +287,7 @@ requirements and the released design.
        the wire to the root, and is listed with the root under the clock tree's ``except``. Routing
        the wire again alone gave 386 ohm and 15 ps, still at the bound.
      - read-back of the 1.2 views against the 1.2 sign-off run
-     - open
+     - passed (release 1.2 run, commit febc862)
 
 Smaller points taken into the plan: spare names carry an index within the group, the spare
 flip-flop's reset pin is tied, spares keep clear of the capture-register strips, each group has a

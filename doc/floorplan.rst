@@ -603,6 +603,14 @@ try, which costs 0.15 ns of the read. The flow therefore reads copies of the vie
 build folder, with a limit of 0.064 pF, and the sign-off configuration lists these pins with that
 reason.
 
+The flow extracts once, with the rules of the kit at nominal and the via resistances that its
+technology data gives, and the 1.0 and 1.1 views rest on that extraction. The 1.2 views follow
+sign-off's corners instead (``flow/extract_corner.tcl``, settings ``RCX_*`` in ``flow/config.mk``):
+OpenROAD extracts the final DEF with the same rules and with 22 ohm per contact, 20 ohm per cut on
+Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2, and scales every capacitance, coupling
+included, by 1.12 at the slow corner and 0.88 at the fast one. Resistance is not scaled. Each
+corner's model is written from its own SPEF.
+
 Floorplan check
 ---------------
 

@@ -170,3 +170,53 @@ lines, the cause and the fix.
      - 0
      - 2,841,874
      - ``release.rst``, ``eco.rst``
+   * - 1.2 trial to placement
+     - 8ff5504
+     - legalization
+     - (not timed)
+     - (not timed)
+     - (not timed)
+     - (not run)
+     - (not run)
+     - (not read)
+     - ``tapeout.rst``
+   * - 1.2 stage, sign-off without bench, DRC and LVS
+     - 8ff5504
+     - sign-off (goals failed on the bench figures only)
+     - +0.179
+     - 0.000
+     - +0.188 / +0.051
+     - 0
+     - (stopped)
+     - (not read)
+     - ``tapeout.rst``
+   * - 1.2 with the clock input buffer, sign-off without bench, DRC and LVS
+     - 9580766
+     - sign-off (goals failed on the bench figures only)
+     - +0.179
+     - 0.000
+     - +0.188 / +0.051
+     - 0
+     - (not run)
+     - 2,869,895
+     - ``tapeout.rst``
+   * - release 1.2, first attempt, two sign-off runs side by side
+     - 9580766
+     - stopped in sign-off at 46.6 GB of memory
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not run)
+     - (not read)
+     - ``release.rst``
+   * - release 1.2, clean clone, recorded (1.0, 1.1 and 1.2)
+     - febc862
+     - sign-off (PASS, all three)
+     - +0.179
+     - 0.000
+     - +0.189 / +0.051
+     - 0
+     - 0
+     - 2,869,895
+     - ``release.rst``, ``tapeout.rst``

@@ -338,3 +338,188 @@ Against release 1.0
      - 21 cycles, 1,940 cycles, 24 strobes
 
 ``runs/signoff.csv`` holds the 17 recorded figures of each configuration.
+
+Release 1.2
+===========
+
+The run
+-------
+
+Commit febc862, cloned afresh into a scratch folder and run there with an empty HOME as ``make
+signoff SIGNOFF_FLAGS=--record``, on 8 threads. The target empties the three build folders, builds
+1.0, the 1.1 ECO and the 1.2 stage through fill with their views, runs the sign-off command on 1.2,
+1.0 and 1.1 one after the other, and then the floorplan, four-state reset and scan shift checks of
+each release and the read-back of the 1.2 views against 1.2's sign-off run.
+
+A first release run, of commit 9580766, ran two sign-off configurations side by side. While both
+ran their rule decks and LVS the machine's memory reached 46.6 GB of 48, and the run was stopped
+before it ran out; commit febc862 runs them one at a time.
+
+.. list-table:: Duration
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of the three releases, views of each
+     - 04:26
+     - about 7 minutes
+   * - sign-off command on 1.2
+     - 04:34
+     - about 66 minutes, DRC 4,003 s
+   * - sign-off command on 1.0
+     - 05:40
+     - about 67 minutes, DRC 4,010 s
+   * - sign-off command on 1.1
+     - 06:48
+     - about 66 minutes, DRC 3,944 s
+   * - project checks of the three releases and the 1.2 read-back
+     - 07:54
+     - about 5 minutes
+   * - whole target
+     - 04:26
+     - 211 min 49 s (12,709 s)
+
+All three configurations gave SIGNOFF PASS: 31 checks for 1.2, 30 for 1.0 and 30 for 1.1. ``lock`` had nothing to judge in the scratch clone,
+which has no locked copy beside it; ``signoff lock`` in the working copy passed. 1.0 and 1.1 gave
+the same recorded figures as their release run on 7ec31f6. The summary lines of 1.2 (notes left
+out but for the ones that say what a check did not cover):
+
+::
+
+    signoff 1.6d: oneida_scl_1_2 (block, ihp-sg13g2); logs in build/signoff/oneida_scl_1_2
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+            note: the design has 95878 of the 210000 cells planned
+    PASS  bench        15 of 15 items passed, 19 s
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  structure    6 of 6 items passed, 86 s
+    PASS  antenna      1 of 1 items passed, 119 s
+    PASS  grid         7 of 7 items passed, 216 s
+    PASS  crossings    3 of 3 items passed, 226 s
+            note: mode shift only shifts scan chains, and was not searched
+    PASS  equiv        6 of 6 items passed, 250 s
+            note: compared only with scan_en = 0
+    PASS  parasitics   3 of 3 items passed, 252 s
+    PASS  electrical   19 of 19 items passed, 252 s
+    PASS  slack        36 of 36 items passed, 258 s
+    PASS  corners      12 of 12 items passed, 258 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  macros       11 of 11 items passed, 273 s
+    PASS  coverage     3 of 3 items passed, 387 s
+    PASS  constrained  19 of 19 items passed, 388 s
+    PASS  exceptions   3 of 3 items passed, 388 s
+    PASS  clocks       10 of 10 items passed, 388 s
+    PASS  sdc          20 of 20 items passed, 388 s
+    PASS  frozen       7 of 7 items passed, 441 s
+            note: clock_tree: frozen.except allows 150 changes
+    PASS  gatesim      24 of 24 items passed, 473 s
+    PASS  power        3 of 3 items passed, 557 s
+    PASS  routing      6 of 6 items passed, 699 s
+    PASS  mutants      2 of 2 items passed, 739 s
+    PASS  ir           2 of 2 items passed, 910 s
+    PASS  lvs          11 of 11 items passed, 1025 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  rtl          7 of 7 items passed, 1031 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 1584 of 41475 compare points rest on 20000 random cycles 
+    PASS  drc          3 of 3 items passed, 4003 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 31 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oneida_scl_1_2: 31 passed; not applicable: lock, levels, record
+
+and the project's own checks on 1.2 after the three runs:
+
+::
+
+    floorplan check: pass
+        ok    144 spare groups and 0 unread lines in the spare map
+        ok    2304 of 2304 spare cells of the map in the DEF
+        ok    3888 of 3888 spare input pins tied to a tie cell of their group
+        ok    0 spare outputs driving a load
+        note  spare cells 27956.3 um2, utilization after placement 0.6372 with them and 0.6310 without
+        ok    0 scan flip-flops off the chains outside the spare map
+        ok    144 of 144 spare flip-flops off the chains
+        ok    12739 of 12739 scan flip-flops on the chains
+    XCHECK PASS
+    chain  3: length 797, ok
+    chain  5: length 797, ok
+    chain  8: length 797, ok
+    SCAN PASS
+    read-signoff: pass (largest model slack over sign-off's: 2.6 ps slow, 3.4 ps typical, 1.1 ps fast)
+
+The ``rebuilt`` checks found the committed views of every release equal to the ones this run
+built, ``views/1.2`` among them. Both faults of the 1.2 configuration, an unstitched chain
+flip-flop and an open spare clock pin, made the floorplan check fail as expected.
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Setup slack, func, slow / typical / fast (ns)
+     - +0.180 / +1.389 / +1.989
+     - +0.179 / +1.387 / +1.988
+   * - Worst setup path, func, slow
+     - ``u_input.row[3]`` to ``u_input.s_axis_tready``, +0.1798
+     - the same path, +0.1792
+   * - Hold slack, func, slow / typical / fast (ns)
+     - +0.188 / +0.118 / +0.051
+     - +0.189 / +0.119 / +0.051
+   * - Worst hold path, func and shift, fast
+     - ``u_input.g_group[2].chroma_pair[14]`` to chroma slot 0's ``A_DIN``, +0.0511
+     - the same path, +0.0514
+   * - Setup slack, shift, slow (ns)
+     - +9.154
+     - +9.154
+   * - Clock latency, slow (ns)
+     - 1.86
+     - 1.93
+   * - Clock skew, registers (ns)
+     - 0.785
+     - 0.386
+   * - Clock slew at typical (ps)
+     - 110
+     - 65
+   * - Port skew (ns)
+     - 0.255
+     - 0.254
+   * - Latency, line time, frame interval
+     - 21 cycles, 1,940 cycles, 24 strobes
+     - 21 cycles, 1,940 cycles, 24 strobes
+   * - Static IR drop
+     - 0.140% (1.68 mV)
+     - 0.140% (1.68 mV)
+   * - Power, workload run (mW)
+     - 106.6
+     - 106.7, of which clock 19.2 and macros 14.0; the spares add leakage only
+   * - Cell and macro area (um2)
+     - 2,841,874
+     - 2,869,895
+   * - Cells placed
+     - 115,236
+     - 117,543 (2,307 added, none removed, moved or resized)
+   * - Nets rerouted
+     - 1,058 against 1.0
+     - 1,142 against 1.1
+   * - Utilization after routing
+     - 63.1%
+     - 63.7%
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+
+The frozen check of 1.2 compared the final layout with the 1.1 database before fill: ports, pins,
+pin order, outline and placement unchanged, and the clock tree changed only at the 150 instances
+that its ``except`` lists (144 spare flip-flops, the two bank bits, their two leaf buffers, the
+clock input buffer and the root that it drives).

@@ -102,10 +102,44 @@ Clock repair
    u_config.out_output_range$_DFF_PN0_ from _000832_ to clkbuf_repair_1 (sg13g2_inv_4)
      on clknet_3_4__f__000832_, a sibling of clkbuf_leaf_18__000832_
 
-In the flow's own report (nominal extraction, slow corner, late arrival) the register clock spread
-went from 0.772 ns in 1.1 back to 0.401 ns, as in 1.0. ``out_output_range`` had been the earliest
-register at 1.282 ns and now arrives with its gate's other registers (1.801 to 1.863 ns), and the
-shadow bit moved from 1.811 ns to 1.981 ns, inside the 1.0 spread, which ends at 2.054 ns.
+The clock figures of the three releases, from their release runs: sign-off's skew over every
+register and clock-pin slew at typical, and the flow's own register clock report (nominal
+extraction, slow corner, late arrival, ``reports/final_register_clocks.txt``) for the bank bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - ``clock_skew_ns`` (sign-off)
+     - 0.385
+     - 0.785
+     - 0.386
+   * - ``clock_slew_ps`` (sign-off)
+     - 65
+     - 110, at ``shadow_output_range``
+     - 65
+   * - register arrivals, flow (ns)
+     - 1.648 to 2.049
+     - 1.282 to 2.054
+     - 1.720 to 2.121
+   * - ``out_output_range`` (ns)
+     - none
+     - 1.282, on the output gate's root net
+     - within its gate's other registers, 1.867 to 1.930
+   * - ``shadow_output_range`` (ns)
+     - none
+     - 1.811, straight from its gate
+     - 2.048, behind its leaf buffer
+   * - clock latency, sign-off slow (ns)
+     - 1.85
+     - 1.86
+     - 1.93
+
+Every 1.2 arrival is about 0.07 ns later than in 1.1 because of the clock input buffer (below).
+The shadow bit stays inside the spread that the 1.0 registers set.
 
 Views at the corners and the clock input buffer
 -----------------------------------------------
@@ -177,7 +211,7 @@ Partial runs of the sign-off command on the working build, before the release ru
        slew 65 ps, 2,306 added, 1,141 rerouted, setup +0.179 ns, hold +0.051 ns
    * - the same layout
      - DRC and LVS
-     - LVS passed; DRC see below
+     - LVS passed; DRC was stopped after 58 minutes, when the first release run needed the memory
    * - stage with the input buffer
      - as the first, without gatesim, rtl, crossings, macros and grid, with rebuilt and power
      - all passed but goals on the bench figures; 2,307 added, 1,142 rerouted, skew 0.386 ns,
