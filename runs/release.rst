@@ -388,7 +388,7 @@ out but for the ones that say what a check did not cover):
 ::
 
     signoff 1.6d: oneida_scl_1_2 (block, ihp-sg13g2); logs in build/signoff/oneida_scl_1_2
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    (the lock line, not applicable in the clone, is left out)
     PASS  rebuilt      6 of 6 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 18 s
