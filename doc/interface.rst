@@ -181,8 +181,35 @@ An output line holds ``OUT_WIDTH`` pixels, one in each cycle with no gap.
 
 ``m_axis_tuser`` is high with pixel 0 of line 0 of an output frame, and ``m_axis_tlast`` with
 the last pixel of every line. Y, Cb and Cr are clipped to 0 to 255, or, with ``OUTPUT_RANGE`` set
-(release 1.1), Y to 16 to 235 and Cb and Cr to 16 to 240. A black line has Y 16 and Cb and Cr 128
-in every pixel, under either range.
+(release 1.1), Y to 16 to 235 and Cb and Cr to 16 to 240.
+
+Every pixel of a black line has Cb and Cr 128 and the Y in the table below. From release 1.3 the Y
+follows the ``OUTPUT_RANGE`` of the output frame that sends the line, so an unready frame uses the
+range that it keeps from the output frame before it.
+
+.. list-table:: Black pixel
+   :header-rows: 1
+
+   * - Release
+     - ``OUTPUT_RANGE``
+     - Y
+     - Cb and Cr
+     - ``m_axis_tdata``
+   * - 1.0 to 1.2
+     - 0 or 1
+     - 16
+     - 128
+     - 0x8010
+   * - 1.3
+     - 0
+     - 0
+     - 128
+     - 0x8000
+   * - 1.3
+     - 1
+     - 16
+     - 128
+     - 0x8010
 
 Registers
 ---------
@@ -196,7 +223,8 @@ in release 1.0 also 0x0F.
 
 Release 1.1 adds ``OUTPUT_RANGE`` at 0x0F and changes nothing else that a port shows. Release 1.0
 lacks it: there 0x0F is not listed, a write to it pulses ``err_input``, and the output is always
-clipped as with ``OUTPUT_RANGE`` at 0.
+clipped as with ``OUTPUT_RANGE`` at 0. Release 1.3 changes only the Y of black lines, so at
+``OUTPUT_RANGE`` 0 its output differs from that of release 1.0 on black lines alone.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -302,8 +330,8 @@ clipped as with ``OUTPUT_RANGE`` at 0.
      - 0
      - 0
      - any
-     - release 1.1 only: 0 clips output Y, Cb and Cr to 0 to 255, 1 clips Y to 16 to 235 and Cb
-       and Cr to 16 to 240
+     - from release 1.1: 0 clips output Y, Cb and Cr to 0 to 255, 1 clips Y to 16 to 235 and Cb
+       and Cr to 16 to 240, and from release 1.3 it also sets the Y of black lines
    * - 0x10
      - ``KERNEL_INDEX``
      - 9:0
@@ -321,10 +349,12 @@ Bits above a register's width are ignored. Bits above the stated range (for exam
 ``ORIGIN_X``, or bits 23:1 of ``OUTPUT_RANGE``) are ignored without an error.
 
 ``OUTPUT_RANGE`` sets the clip that follows the rounding of each output sample. At 0, its reset
-value, Y, Cb and Cr are clipped to 0 to 255 and the output is exactly that of release 1.0. At 1, Y
-is clipped to 16 to 235 and Cb and Cr to 16 to 240. Like every other setting of the output side it
-passes through the shadow, pending and output banks: it takes effect with the output frame that
-takes the pending bank, and an unready frame keeps the previous value. Black lines are unchanged.
+value, Y, Cb and Cr are clipped to 0 to 255 and the output is exactly that of release 1.0, apart
+from the black lines of release 1.3. At 1, Y is clipped to 16 to 235 and Cb and Cr to 16 to 240.
+Like every other setting of the output side it passes through the shadow, pending and output
+banks: it takes effect with the output frame that takes the pending bank, and an unready frame
+keeps the previous value. In releases 1.1 and 1.2 black lines do not depend on it. From release 1.3
+it sets their Y, as the black pixel table in Output stream gives.
 
 Kernel tables
 ~~~~~~~~~~~~~

@@ -317,7 +317,10 @@ Blend and output
 ``scl_blend`` registers the two products ``k * V`` and ``(16 - k) * Q``, and in the same stage
 rounds and clips ``R`` into the chroma register. The luma rounding add ``Z + 2^17`` and its
 clip then feed the output registers directly. At the output registers a black line replaces the
-samples with Y 16 and Cb and Cr 128, which lie inside both ranges, and ``m_axis_tdata`` is zero
+samples with Cb and Cr 128 and, from release 1.3, with the low bound of the luma range that
+``output_range`` selects (Y 0 while it is low, Y 16 while it is high). Releases 1.0 to 1.2 send
+Y 16 under either range. ``out_output_range`` changes only through the output bank's gate, so the
+black lines of an unready frame keep the range of the frame before it. ``m_axis_tdata`` is zero
 while ``m_axis_tvalid`` is low.
 
 With ``OUTPUT_RANGE`` at 0 the clip flags come from the rounded value (its sign and a compare with
