@@ -329,6 +329,7 @@ ci: | $(LOGS)
 	$(MAKE) scancheck SCAN_NETLIST=$(BUILD)/5_2_route.v
 	$(MAKE) eco-ci
 	$(MAKE) tapeout-ci
+	$(MAKE) revision-ci
 
 # the ECO in CI: its bench through the sign-off command, its stages through detailed routing with the
 # router, net and slack checks and equivalence, and the scan shift on its routed netlist
@@ -571,3 +572,147 @@ tapeout-picture: $(TAPEOUT_REPORTS)/spares.png
 $(TAPEOUT_REPORTS)/spares.png: $(TAPEOUT_BUILD)/6_final.odb flow/spare_picture.py
 	python3 flow/spare_picture.py --def $(TAPEOUT_BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --map $(TAPEOUT_REPORTS)/spare_map.txt --out $@
+
+# Release 1.3, a metal-only revision of the filled 1.2 database. Its patches in eco/1.3 apply to a
+# copy of the sources of its own after the four 1.1 patches, which the 1.1 copy alone takes.
+REVISION_BUILD   := build/$(DESIGN)_1_3
+REVISION_SRC     := $(REVISION_BUILD)/src
+REVISION_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+REVISION_RTL     := $(subst $(ECO_SRC)/,$(REVISION_SRC)/,$(ECO_RTL))
+REVISION_LOGS    := $(REVISION_BUILD)/logs
+REVISION_REPORTS := $(REVISION_BUILD)/reports
+
+.PHONY: revision-src revision-synth
+revision-src: $(REVISION_SRC)/applied
+$(REVISION_SRC)/applied: $(ECO_PATCHES) $(REVISION_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(REVISION_SRC)
+	mkdir -p $(REVISION_SRC)/tests
+	cp -r rtl tb model design.json $(REVISION_SRC)/
+	cp -r tests/cases $(REVISION_SRC)/tests/
+	for patch in $(ECO_PATCHES) $(REVISION_PATCHES); do patch -d $(REVISION_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(REVISION_RTL): $(REVISION_SRC)/applied ;
+
+# the 1.3 netlist by the 1.0 synthesis rule, which the revision's equivalence and sign-off compare with
+revision-synth: $(REVISION_BUILD)/synth.v
+ifneq ($(BUILD),$(REVISION_BUILD))
+$(REVISION_BUILD)/synth.v: $(REVISION_SRC)/applied
+	$(MAKE) synth BUILD=$(REVISION_BUILD) RTL_FILES="$(REVISION_RTL)"
+endif
+
+# the netlist edit on named spares in the filled 1.2 database, proved equal to the 1.3 synthesis by
+# make revision-equivalence before any routing
+REVISION_STAGE = BUILD=$(REVISION_BUILD) REVISION_BUILD=$(REVISION_BUILD) REVISION_REPORTS=$(REVISION_REPORTS) \
+  REVISION_START=$(TAPEOUT_BUILD)/6_final.odb REVISION_SPARE_MAP=$(TAPEOUT_REPORTS)/spare_map.txt
+.PHONY: revision-edit revision-equivalence
+
+$(REVISION_LOGS) $(REVISION_REPORTS):
+	mkdir -p $@
+
+revision-edit: $(REVISION_BUILD)/revision_1_edit.odb
+$(REVISION_BUILD)/revision_1_edit.odb: LOGS := $(REVISION_LOGS)
+$(REVISION_BUILD)/revision_1_edit.odb: $(TAPEOUT_BUILD)/6_final.odb flow/revision_edit.tcl | $(REVISION_LOGS) $(REVISION_REPORTS)
+	$(REVISION_STAGE) $(call layout,revision_edit,flow/revision_edit.tcl)
+	cat $(REVISION_REPORTS)/revision_edit.txt
+
+$(REVISION_BUILD)/revision_1_edit.v $(REVISION_BUILD)/revision_1_edit.def: $(REVISION_BUILD)/revision_1_edit.odb ;
+
+revision-equivalence: $(REVISION_BUILD)/revision_1_edit.v $(REVISION_BUILD)/synth.v
+	$(MAKE) equivalence EQ_BUILD=$(REVISION_BUILD) EQ_WORK=$(REVISION_BUILD)/edit EQ_RTL="$(REVISION_RTL)" EQ_NETLIST=$<
+
+# The touched nets are routed in a scratch design in which every other wire is held as a special
+# wire, and their wires are spliced into the edited DEF. The strobe's wire keeps all but its stub at
+# the pin, and the inverted range keeps all but one Metal4 stretch, which are routed again with the
+# new pins.
+REVISION_LAYERS := Metal2-Metal4
+REVISION_KEEP   := strobe_buffered:vtg_line_start:pin=vtg_line_start eco__000893_:eco__000893_:near=spare_16_4_aoi0
+REVISION_SPLICE  = --edit $(REVISION_BUILD)/revision_1_edit.def --start $(TAPEOUT_BUILD)/6_final.def \
+  --nets $(REVISION_REPORTS)/revision_nets.txt --tech-lef $(TECH_LEF) $(foreach keep,$(REVISION_KEEP),--keep $(keep))
+.PHONY: revision-route revision-finish
+
+$(REVISION_BUILD)/revision_2_scratch.def: $(REVISION_BUILD)/revision_1_edit.odb flow/revision_route.py
+	python3 flow/revision_route.py scratch $(REVISION_SPLICE) --out $@
+
+revision-route: $(REVISION_BUILD)/revision_2_scratch_routed.def
+$(REVISION_BUILD)/revision_2_scratch_routed.def: LOGS := $(REVISION_LOGS)
+$(REVISION_BUILD)/revision_2_scratch_routed.def: $(REVISION_BUILD)/revision_2_scratch.def flow/revision_route.tcl
+	$(REVISION_STAGE) REVISION_SCRATCH=$< REVISION_LAYERS=$(REVISION_LAYERS) $(call layout,revision_route,flow/revision_route.tcl)
+	grep '^revision route' $(REVISION_LOGS)/revision_route.log
+
+$(REVISION_BUILD)/revision_3_spliced.def: $(REVISION_BUILD)/revision_2_scratch_routed.def
+	python3 flow/revision_route.py splice $(REVISION_SPLICE) --scratch $< --out $@
+
+revision-finish: $(REVISION_BUILD)/6_final.odb
+$(REVISION_BUILD)/6_final.odb: LOGS := $(REVISION_LOGS)
+$(REVISION_BUILD)/6_final.odb: $(REVISION_BUILD)/revision_3_spliced.def flow/revision_finish.tcl
+	$(REVISION_STAGE) $(call layout,revision_finish,flow/revision_finish.tcl)
+	cp $(TAPEOUT_REPORTS)/scan_chains.txt $(REVISION_REPORTS)/scan_chains.txt
+	cat $(REVISION_REPORTS)/final_timing.txt
+
+$(REVISION_BUILD)/6_final.v $(REVISION_BUILD)/6_final.def $(REVISION_BUILD)/6_final.spef: $(REVISION_BUILD)/6_final.odb ;
+
+# the project's own checks on 1.3: floorplan, chains and spares with the used ones, four-state
+# reset, scan shift
+.PHONY: revision-check-def revision-checks
+REVISION_CHECK = CHECK_DEF=$(REVISION_BUILD)/6_final.def SPARE_MAP=$(REVISION_REPORTS)/spare_map.txt \
+  SCAN_CHAIN_MAP=$(REVISION_REPORTS)/scan_chains.txt CHECK_LOGS=$(REVISION_LOGS)
+revision-check-def:
+	$(MAKE) check-def $(REVISION_CHECK)
+
+revision-checks: $(REVISION_BUILD)/6_final.odb
+	$(MAKE) revision-check-def
+	$(MAKE) xcheck RTL_FILES="$(REVISION_RTL)" XCHECK=$(REVISION_BUILD)/xcheck
+	$(MAKE) scancheck SCAN_NETLIST=$(REVISION_BUILD)/6_final.v SCAN_CHAIN_MAP=$(REVISION_REPORTS)/scan_chains.txt SCANCHECK=$(REVISION_BUILD)/scancheck
+
+# the layers on which the 1.3 GDS differs from the 1.2 GDS, which are the revision's masks; the
+# held ones must not differ
+REVISION_HELD := Metal5 TopMetal1 TopMetal2 Via4 TopVia1 TopVia2
+REVISION_HELD_LIST := $(shell echo $(REVISION_HELD) | tr ' ' ,)
+.PHONY: revision-masks revision-views revision-release-views revision-read-views revision-read-signoff
+revision-masks: $(REVISION_BUILD)/6_final.odb $(TAPEOUT_BUILD)/6_final.odb flow/mask_diff.py
+	$(MAKE) gds BUILD=$(TAPEOUT_BUILD) -o $(TAPEOUT_BUILD)/6_final.odb
+	$(MAKE) gds BUILD=$(REVISION_BUILD) -o $(REVISION_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/mask_diff.py --before $(TAPEOUT_BUILD)/handoff/$(DESIGN).gds --after $(REVISION_BUILD)/handoff/$(DESIGN).gds \
+	  --top $(DESIGN) --map $(GDS_LAYER_MAP) --held $(REVISION_HELD_LIST) > $(REVISION_REPORTS)/revision_masks.txt; \
+	  status=$$?; cat $(REVISION_REPORTS)/revision_masks.txt; exit $$status
+
+# the 1.3 hand-off views from the corner extractions, as for 1.2
+revision-views: $(REVISION_BUILD)/6_final.odb
+	$(MAKE) views BUILD=$(REVISION_BUILD) VIEW_EXTRACTION=corners -o $(REVISION_BUILD)/6_final.odb
+
+revision-release-views: revision-views
+	mkdir -p views/1.3
+	cp $(REVISION_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(REVISION_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),$(REVISION_BUILD)/handoff/$(DESIGN)_$(mode).sdc) views/1.3/
+
+revision-read-views: revision-views
+	$(MAKE) read-views BUILD=$(REVISION_BUILD) VIEW_EXTRACTION=corners -o $(REVISION_BUILD)/6_final.odb
+
+# the 1.3 models against 1.3's sign-off run, port by port in every mode and corner
+REVISION_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_3
+revision-read-signoff: revision-views
+	$(MAKE) read-signoff BUILD=$(REVISION_BUILD) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(REVISION_SIGNOFF_OUT) -o $(REVISION_BUILD)/6_final.odb
+
+# each mode's timing on the final 1.3 database, as for 1.0
+$(REVISION_REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)
+$(REVISION_REPORTS)/route_shift_timing.txt: MODE_SDC = $(SDC_SHIFT)
+$(REVISION_REPORTS)/route_%_timing.txt: LOGS := $(REVISION_LOGS)
+$(REVISION_REPORTS)/route_%_timing.txt: $(REVISION_BUILD)/6_final.odb flow/mode_timing.tcl
+	MODE=$* MODE_DB=$(REVISION_BUILD)/6_final.odb MODE_SPEF=$(REVISION_BUILD)/6_final.spef MODE_SDC=$(MODE_SDC) \
+	  MODE_REPORT=$@ $(call layout,route_$*,flow/mode_timing.tcl)
+
+# 1.3 in CI: its bench through the sign-off command, the edit proved equal to the 1.3 synthesis,
+# the routing with the router, net and slack checks, the held masks, equivalence of the final
+# netlist, the floorplan check and the scan shift
+.PHONY: revision-ci
+revision-ci: revision-src | $(LOGS)
+	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench -j $(THREADS) --out $(REVISION_BUILD)/signoff_ci > $(LOGS)/signoff_1_3_ci.log 2>&1; \
+	  status=$$?; tail -6 $(LOGS)/signoff_1_3_ci.log; exit $$status
+	$(MAKE) revision-equivalence
+	$(MAKE) $(REVISION_REPORTS)/route_func_timing.txt $(REVISION_REPORTS)/route_shift_timing.txt
+	tclsh flow/check_route.tcl $(REVISION_REPORTS) signoff/pending
+	$(MAKE) revision-masks
+	$(MAKE) equivalence EQ_BUILD=$(REVISION_BUILD) EQ_RTL="$(REVISION_RTL)" EQ_NETLIST=$(REVISION_BUILD)/6_final.v
+	$(MAKE) revision-check-def
+	$(MAKE) scancheck SCAN_NETLIST=$(REVISION_BUILD)/6_final.v SCAN_CHAIN_MAP=$(REVISION_REPORTS)/scan_chains.txt SCANCHECK=$(REVISION_BUILD)/scancheck

@@ -333,6 +333,7 @@ set spare_flops 0
 if {$spare_map ne ""} {
   set groups {}
   set unread {}
+  set used [dict create]
   if {[catch {open $spare_map} map_file]} {
     lappend unread $map_file
   } else {
@@ -341,6 +342,8 @@ if {$spare_map ne ""} {
       if {$line eq "" || [string index $line 0] eq "#"} continue
       if {[regexp {^group\s+(\S+)\s+x\s+[-0-9.]+\s+y\s+[-0-9.]+\s+cells\s+(\S.*)$} $line -> group cells]} {
         lappend groups $group $cells
+      } elseif {[regexp {^used\s+(\S+)\s+\S} $line -> name]} {
+        dict set used $name 1
       } else {
         lappend unread $line
       }
@@ -368,6 +371,11 @@ if {$spare_map ne ""} {
   set untied {}
   set driving {}
   set stray_ties {}
+  set used_tied {}
+  set used_idle {}
+  set used_kinds [dict create]
+  set free_kinds [dict create]
+  set used_found [dict create]
   foreach {group cells} $groups {
     set prefix "spare_${group}_"
     set members {}
@@ -401,8 +409,24 @@ if {$spare_map ne ""} {
       lappend logic $inst
     }
 
-    # inputs on a tie net of the group, outputs open
+    # inputs on a tie net of the group and outputs open, but for a used spare, which is logic and
+    # must drive a load from no tied input
     foreach inst $logic {
+      if {[dict exists $used [$inst getName]]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && ($net eq "NULL" || $net in $ties)} { lappend used_tied "[$inst getName]/[[$iterm getMTerm] getName]" }
+          if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          }
+        }
+        if {!$loads} { lappend used_idle [$inst getName] }
+        dict incr used_kinds [[$inst getMaster] getName]
+        dict set used_found [$inst getName] 1
+        continue
+      }
+      dict incr free_kinds [[$inst getMaster] getName]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -430,6 +454,13 @@ if {$spare_map ne ""} {
   judge [expr {![llength $untied] && $spare_pins}] "$tied of $spare_pins spare input pins tied to a tie cell of their group [join [lrange $untied 0 5]]"
   judge [expr {![llength $driving]}] "[llength $driving] spare outputs driving a load [join [lrange $driving 0 5]]"
   judge [expr {![llength $stray_ties]}] "[llength $stray_ties] loads outside their group on spare tie nets [join [lrange $stray_ties 0 5] ", "]"
+  if {[dict size $used]} {
+    set unknown [lmap name [dict keys $used] { if {[dict exists $used_found $name]} continue; set name }]
+    judge [expr {![llength $unknown] && ![llength $used_tied] && ![llength $used_idle]}] \
+      "[dict size $used_found] of [dict size $used] used spares of the map are logic with every input off its tie net and a load [join [concat $unknown $used_tied $used_idle]]"
+    puts "note  used spares by master: $used_kinds"
+    puts "note  free spares by master: $free_kinds"
+  }
   puts [format "note  spare cells %.1f um2, utilization after placement %.4f with them and %.4f without" \
     $spare_area [expr {$placed_area / $core_area}] [expr {($placed_area - $spare_area) / $core_area}]]
 
