@@ -233,6 +233,7 @@ $(READ_WORK)/model_%.txt: $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNE
 .PHONY: read-signoff
 SIGNOFF_OUT ?=
 SIGNOFF_BOUND_PS := 15
+SIGNOFF_UNJUDGED ?= vrst_n vtg_line_start
 ifneq ($(filter read-signoff,$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(SIGNOFF_OUT)/timing),)
 $(error read-signoff: SIGNOFF_OUT='$(SIGNOFF_OUT)' is no sign-off out folder with timing)
@@ -243,7 +244,7 @@ signoff_corner = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(VIEW_L
 SIGNOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(call signoff_corner,$(corner)).spef)
 
 read-signoff: $(foreach stem,$(READ_STEMS),$(SIGNOFF_WORK)/flat_$(stem).txt $(SIGNOFF_WORK)/model_$(stem).txt) flow/read_signoff.tcl
-	tclsh flow/read_signoff.tcl $(SIGNOFF_BOUND_PS) $(SIGNOFF_OUT) $(SIGNOFF_WORK) $(HANDOFF) \
+	SIGNOFF_UNJUDGED="$(SIGNOFF_UNJUDGED)" tclsh flow/read_signoff.tcl $(SIGNOFF_BOUND_PS) $(SIGNOFF_OUT) $(SIGNOFF_WORK) $(HANDOFF) \
 	  $(foreach stem,$(READ_STEMS),$(subst _,:,$(stem)):$(call signoff_corner,$(call read_corner,$(stem)))) \
 	  > $(SIGNOFF_WORK)/summary.txt; status=$$?; cat $(SIGNOFF_WORK)/summary.txt; exit $$status
 
@@ -340,32 +341,57 @@ eco-ci: eco-src | $(LOGS)
 	$(MAKE) eco-ci-route
 	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
 
-# every stage of 1.0, of the 1.1 ECO and of the 1.2 stage from empty build folders to GDS and the
-# hand-off views, then the three full sign-off runs and the project's own checks on each
-# (SIGNOFF_FLAGS=--record renews their rows of runs/signoff.csv). The runs go one at a time
-# (SIGNOFF_JOBS), since two side by side took 46.6 GB of the machine's 48 while both checked their
-# rule decks.
+# Every stage of 1.0, of the 1.1 ECO, of the 1.2 stage and of the 1.3 revision from empty build
+# folders to GDS and the hand-off views. A full sign-off run takes about an hour, so make signoff
+# signs off 1.3 in full (the only run that takes SIGNOFF_FLAGS, such as --record), reads the 1.3
+# views back against it, runs the project's own checks on every release and, for 1.0, 1.1 and 1.2,
+# the sign-off checks that prove their views and faults unchanged, each in an out folder of its own.
+# make signoff-all signs off every release in full, one run at a time (SIGNOFF_JOBS), since two side
+# by side took 46.6 GB of the machine's 48 while both checked their rule decks.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_JOBS ?= 1
-SIGNOFF_RUNS = $(DESIGN)_1_2:$(TAPEOUT_BUILD) $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD)
-signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(TAPEOUT_BUILD)
+SIGNOFF_PARTIAL := rebuilt,faults
+SIGNOFF_RELEASES = $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD) $(DESIGN)_1_2:$(TAPEOUT_BUILD)
+SIGNOFF_RUNS = $(DESIGN)_1_3:$(REVISION_BUILD) $(SIGNOFF_RELEASES)
+.PHONY: signoff-build signoff-checks signoff-all
+signoff-build:
+	rm -rf $(BUILD) $(ECO_BUILD) $(TAPEOUT_BUILD) $(REVISION_BUILD)
 	$(MAKE) finish views
 	$(MAKE) eco-finish eco-views
 	$(MAKE) tapeout-finish tapeout-views
+	$(MAKE) revision-finish revision-views
+
+signoff-checks:
+	$(MAKE) check
+	$(MAKE) xcheck
+	$(MAKE) scancheck
+	$(MAKE) eco-checks
+	$(MAKE) tapeout-checks
+	$(MAKE) revision-checks
+	$(MAKE) revision-masks
+
+signoff: signoff-build
+	signoff run signoff/$(DESIGN)_1_3.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(REVISION_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(REVISION_BUILD)/signoff.log; exit $$status
+	$(MAKE) revision-read-signoff
+	$(MAKE) signoff-checks
+	status=0; for run in $(SIGNOFF_RELEASES); do \
+	  name=$${run%%:*}; folder=$${run#*:}; \
+	  signoff run signoff/$$name.toml --only $(SIGNOFF_PARTIAL) -j $(SIGNOFF_THREADS) --out build/signoff_partial/$$name \
+	    > $$folder/signoff_partial.log 2>&1 || status=1; tail -12 $$folder/signoff_partial.log; \
+	done; exit $$status
+
+signoff-all: signoff-build
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'name=$${1%%:*}; folder=$${1#*:}; \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$folder/signoff.log 2>&1; \
 	  echo $$? > $$folder/signoff.status' sh RUN
 	status=0; for run in $(SIGNOFF_RUNS); do \
 	  folder=$${run#*:}; tail -40 $$folder/signoff.log; test "$$(cat $$folder/signoff.status)" = 0 || status=1; \
 	done; exit $$status
-	$(MAKE) check
-	$(MAKE) xcheck
-	$(MAKE) scancheck
-	$(MAKE) eco-checks
-	$(MAKE) tapeout-checks
+	$(MAKE) revision-read-signoff
 	$(MAKE) tapeout-read-signoff
+	$(MAKE) signoff-checks
 
 # a script of one's own in a layout session with the flow's settings (make run SCRIPT=file.tcl)
 run: | $(LOGS) $(REPORTS)
@@ -692,7 +718,8 @@ revision-read-views: revision-views
 # the 1.3 models against 1.3's sign-off run, port by port in every mode and corner
 REVISION_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_3
 revision-read-signoff: revision-views
-	$(MAKE) read-signoff BUILD=$(REVISION_BUILD) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(REVISION_SIGNOFF_OUT) -o $(REVISION_BUILD)/6_final.odb
+	$(MAKE) read-signoff BUILD=$(REVISION_BUILD) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(REVISION_SIGNOFF_OUT) SIGNOFF_UNJUDGED=vrst_n \
+	  -o $(REVISION_BUILD)/6_final.odb
 
 # each mode's timing on the final 1.3 database, as for 1.0
 $(REVISION_REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)

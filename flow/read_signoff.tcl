@@ -1,10 +1,20 @@
 lassign $argv bound out work handoff
 set stems [lrange $argv 4 end]
 
-# Ports whose model slack cannot follow sign-off's, reported with their figures but not judged
-set outside {
+# Ports whose model slack cannot follow sign-off's, reported with their figures but not judged.
+# Each release names its own in SIGNOFF_UNJUDGED: from 1.3 the strobe pin carries one gate and is
+# judged.
+set reasons {
   vrst_n "its 3.0 ns maximum delay ends at the reset synchronizer inside the block, and the model's recovery arc carries the clock latency"
   vtg_line_start "the model gives its input as one lumped load of %s pF, which the netlist shields in part behind the wire"
+}
+set outside {}
+foreach port $::env(SIGNOFF_UNJUDGED) {
+  if {![dict exists $reasons $port]} {
+    puts "FAIL  no reason to leave $port unjudged"
+    exit 1
+  }
+  dict set outside $port [dict get $reasons $port]
 }
 
 set failures {}
