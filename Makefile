@@ -743,3 +743,13 @@ revision-ci: revision-src | $(LOGS)
 	$(MAKE) equivalence EQ_BUILD=$(REVISION_BUILD) EQ_RTL="$(REVISION_RTL)" EQ_NETLIST=$(REVISION_BUILD)/6_final.v
 	$(MAKE) revision-check-def
 	$(MAKE) scancheck SCAN_NETLIST=$(REVISION_BUILD)/6_final.v SCAN_CHAIN_MAP=$(REVISION_REPORTS)/scan_chains.txt SCANCHECK=$(REVISION_BUILD)/scancheck
+
+# the east edge of 1.3 against 1.2, for the run record
+.PHONY: revision-picture
+revision-picture: $(REVISION_REPORTS)/revision.png
+$(REVISION_REPORTS)/revision.png: $(REVISION_BUILD)/6_final.odb flow/revision_picture.py
+	$(MAKE) gds BUILD=$(TAPEOUT_BUILD) -o $(TAPEOUT_BUILD)/6_final.odb
+	$(MAKE) gds BUILD=$(REVISION_BUILD) -o $(REVISION_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/revision_picture.py --before $(TAPEOUT_BUILD)/handoff/$(DESIGN).gds --after $(REVISION_BUILD)/handoff/$(DESIGN).gds \
+	  --top $(DESIGN) --def $(REVISION_BUILD)/6_final.def --map $(REVISION_REPORTS)/spare_map.txt \
+	  --window 2470,500,2653.44,840 --scale 2.5 --out $@
