@@ -645,6 +645,7 @@ $(REVISION_BUILD)/revision_1_edit.odb: $(TAPEOUT_BUILD)/6_final.odb flow/revisio
 $(REVISION_BUILD)/revision_1_edit.v $(REVISION_BUILD)/revision_1_edit.def: $(REVISION_BUILD)/revision_1_edit.odb ;
 
 revision-equivalence: $(REVISION_BUILD)/revision_1_edit.v $(REVISION_BUILD)/synth.v
+	mkdir -p $(REVISION_BUILD)/edit
 	$(MAKE) equivalence EQ_BUILD=$(REVISION_BUILD) EQ_WORK=$(REVISION_BUILD)/edit EQ_RTL="$(REVISION_RTL)" EQ_NETLIST=$<
 
 # The touched nets are routed in a scratch design in which every other wire is held as a special
