@@ -360,6 +360,7 @@ signoff-build:
 	$(MAKE) finish views
 	$(MAKE) eco-finish eco-views
 	$(MAKE) tapeout-finish tapeout-views
+	$(MAKE) revision-synth
 	$(MAKE) revision-finish revision-views
 
 signoff-checks:
