@@ -293,3 +293,68 @@ Smaller points taken into the plan: spare names carry an index within the group,
 flip-flop's reset pin is tied, spares keep clear of the capture-register strips, each group has a
 clock buffer of the tree's leaf kind, the nets-rerouted goal follows the nets that the trial
 touches, and a new leaf is hung where its parent has room under the fanout limit of 8.
+
+Release 1.3 plan
+----------------
+
+The plan for release 1.3, a metal-only revision of the filled 1.2 database that makes black lines
+follow the output range and gives the strobe pin one small load, was reviewed against the
+requirements, the project as released and the built 1.2 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - MR-1
+     - The 1.1 copy takes every ``eco/*.patch``, so a second patch there would change the 1.1
+       synthesis, break the rebuilt checks of 1.1 and 1.2, move the frozen start of 1.3 off the
+       taped-out 1.2, and let the new tests pass on the 1.2 RTL.
+     - serious
+     - The 1.3 patches stand in ``eco/1.3`` and apply, after the four 1.1 patches, to a copy of
+       their own in ``build/oneida_scl_1_3/src``. The 1.1 copy takes only its own four.
+     - ``rebuilt`` of 1.1 and 1.2 in ``make signoff``; the new tests run on the 1.2 RTL
+     - passed (release 1.3 run, commit 9789bf2)
+   * - MR-2
+     - ``make signoff`` passed ``--record`` to every run, and a partial run has no figures to
+       record; every run empties its out folder, so a partial 1.2 run would leave nothing for the
+       1.2 read-back; the read-back left ``vtg_line_start`` unjudged in every release.
+     - moderate
+     - ``--record`` goes to the full 1.3 run alone. The partial runs of 1.0 to 1.2 write to
+       ``build/signoff_partial/NAME``. The 1.2 read-back stands in its release record. The
+       unjudged ports are set for each release (``SIGNOFF_UNJUDGED``), and 1.3 judges
+       ``vtg_line_start``.
+     - ``make signoff``
+     - passed (release 1.3 run, commit 9789bf2)
+   * - MR-3
+     - The strobe's wire runs about 860 um on Metal5 with a Via4 at each end. Rerouting the net
+       would either change a held mask or rebuild 1.3 mm through the congested centre.
+     - serious
+     - The wire keeps its shapes and passes to the new inverters' output net. Only the stub from
+       the pin to the first Via4 is cut, and the short links are routed on Metal1 to Metal4 in a
+       scratch design where every other wire is held (``flow/revision_route.py``).
+     - ``frozen`` (``layers``) of the 1.3 sign-off; ``make revision-masks``
+     - passed (release 1.3 run, commit 9789bf2)
+   * - MR-4
+     - The strobe net has a second load, the antenna diode ``ANTENNA_2`` about 864 um from the
+       pin. Moving only the repair buffer would leave the diode on the pin net, with the load
+       unchanged, or open.
+     - serious
+     - The edit moves the diode's pin to the inverters' output net with the wire. The pin net is
+       the pin and the first inverter's input, and its antenna ratio is recorded.
+     - ``flow/revision_edit.tcl``; ``reports/revision_antenna_strobe.txt``; the 1.3 read-back
+     - passed (release 1.3 run, commit 9789bf2)
+   * - MR-5
+     - A size-1 spare inverter would drive about 0.29 pF against its 0.3 pF limit, about 1.3 ns
+       with 1.8 ns of slew at the slow corner, which leaves about 0.2 ns of the strobe's setup
+       slack, and no cell can be resized.
+     - serious
+     - The size-1 inverter drives only its group's clock leaf inverter (``sg13g2_inv_4``, 1.2 pF
+       limit), which drives the wire.
+     - ``electrical`` and ``slack`` of the 1.3 sign-off
+     - passed (release 1.3 run, commit 9789bf2)

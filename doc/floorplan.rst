@@ -444,6 +444,66 @@ leaf drivers are ``sg13g2_inv_4``), so the spare clock leaf is that inverter. ``
 tapeout-checks`` runs the floorplan check with the spare map, and the four-state reset and scan
 shift checks on the 1.2 netlist.
 
+Release 1.3 revision
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a metal-only revision of the filled, final 1.2 database
+(``build/oneida_scl_1_2/6_final.odb``). No cell is added, removed, moved or resized, fill included,
+and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 are held, so the revision changes at
+most Metal1 to Metal4 and Via1 to Via3. It uses three spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``spare_16_4_aoi0`` (``sg13g2_a21oi_1``)
+     - Valid input of the final AND gate of ``u_blend.m_axis_tdata[4]``: valid and not (black and
+       full range), from ``black[8]``, the inverted range and the inverted valid flag
+   * - ``spare_16_3_inv0`` (``sg13g2_inv_1``)
+     - The ``vtg_line_start`` pin's one load
+   * - ``spare_16_3_leaf0`` (``sg13g2_inv_4``)
+     - Drives the strobe's wire to its repair buffer and antenna diode
+
+The luma side of the output bit is the block's tightest output path, so the change goes on the
+valid side, which leaves its register about 3 ns early. Group 16_3 is the group nearest to the
+strobe pin, about 117 um from it. The size-1 inverter drives only the clock leaf inverter, since
+it would drive the 0.29 pF wire at its 0.3 pF limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - What it does
+   * - edit
+     - ``flow/revision_edit.tcl``
+     - Checks that the nets it reads come from the expected registers, clears the used spares'
+       do-not-touch marks, rewires each named pin, restores the marks, removes the wires of the
+       touched nets and writes the spare map with the used spares. ``make revision-equivalence``
+       proves the edited netlist equal to the 1.3 synthesis.
+   * - route
+     - ``flow/revision_route.py``, ``flow/revision_route.tcl``
+     - Writes a scratch DEF in which every other routed net is a special net with its wires as
+       special wires, so the router holds them. The strobe's wire keeps all but its stub at the
+       pin, and the inverted range keeps all but one Metal4 stretch, and a link net from each
+       net's new pin to temporary pins on the held vias that bound the cut part routes it again.
+       The touched nets route on Metal1 to Metal4, and only violations that name a routed net
+       count.
+   * - splice and finish
+     - ``flow/revision_route.py``, ``flow/revision_finish.tcl``
+     - Writes the new wiring into the edited DEF, with each kept wire and its link joined, and
+       reads the result as the final database, netlist and parasitics, with the antenna check
+       and the new paths' timing.
+   * - masks
+     - ``flow/mask_diff.py``
+     - Compares the 1.3 GDS with the 1.2 GDS layer by layer and fails if a held layer differs.
+
+The base flow placed the strobe's capture flip-flop ``line_start`` near the west edge, 2.3 mm from
+its pin on the east edge, so the pin drove 1.3 mm of wire and a repair buffer. A metal-only
+revision cannot move it. A new layout should hold input capture registers near their pins, as the
+capture strips already do for the video inputs.
+
 Routing check
 ~~~~~~~~~~~~~
 

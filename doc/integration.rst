@@ -87,7 +87,8 @@ in the build folder) and the clock arrivals from the report that each model's se
 Releases
 ~~~~~~~~
 
-Three releases are kept side by side, and release 1.2 is the one for tape-out. Release 1.0 is the
+Four releases are kept side by side. Release 1.2 is the database for tape-out, and release 1.3 is
+its first metal-only revision, whose views go with the revised masks. Release 1.0 is the
 routed design of the frozen RTL; its LEF and models are ``views/oneida_scl.lef`` and
 ``views/oneida_scl_CORNER.lib``. Release 1.1 adds the ``OUTPUT_RANGE`` register
 (``doc/interface.rst``) as an ECO on the 1.0 layout; its LEF and models are in ``views/1.1/`` under
@@ -132,8 +133,25 @@ clock arrival at the registers. The hand-off constraints of 1.2 carry its own ar
 At every port with a budget, in both modes and at every corner, the 1.2 models give slack within
 2.6 ps of the sign-off run of the 1.2 layout (``make tapeout-read-signoff``; the release record
 gives the run). ``vrst_n`` and ``vtg_line_start`` stand outside that bound for the reasons given
-below. The rest of this section gives the figures of 1.0, whose models rest on nominal
-extraction.
+below.
+
+Release 1.3 changes the 1.2 masks on Metal1 to Metal4 and Via1 to Via3 alone, with every cell,
+fill and base layer of 1.2 in place and Metal5, TopMetal1 and TopMetal2 with their vias unchanged.
+It makes black lines follow ``OUTPUT_RANGE`` (``doc/interface.rst``, Output stream), and it gives
+the ``vtg_line_start`` pin one load, the input of a size-1 inverter (``sg13g2_inv_1``) about 117 um
+from the pin, which drives the strobe's wire through a second, larger inverter. The pin's load in
+the models falls from 0.271 pF to 0.019 pF at the slow corner (0.214 to 0.016 pF at the fast one),
+and its abstract gives a gate area of 0.24 um2 on Metal4 with no diode, so the top's driver needs
+no sizing for this pin. Ports, pins, pin order, outline and the clock tree are those of 1.2, and the
+1.3 views in ``views/1.3/`` (``make revision-views``) carry the same clock arrivals as 1.2, so the
+table above holds for both.
+
+At every port with a budget, in both modes and at every corner, the 1.3 models give slack within
+3.4 ps of the sign-off run of the 1.3 layout (``make revision-read-signoff``), ``vtg_line_start``
+included: its model reads 1.3 ps less setup and 1.8 ps less hold than sign-off at the slow corner.
+Only ``vrst_n`` stands outside the bound.
+
+The rest of this section gives the figures of 1.0, whose models rest on nominal extraction.
 
 Views
 ~~~~~
@@ -200,9 +218,9 @@ that the port budgets of that corner count from.
 With the constraints' own drivers, the models give port slacks within 12 ps of flat timing of
 the netlist with the SPEF, and hold up to 8 ps better than flat timing. The difference comes from
 the clock driver, which sees the block's clock input as a lumped 0.087 pF, where the flat netlist
-shields part of it behind the wire. ``vtg_line_start``, whose input the model gives as a lumped
-0.242 pF, reads up to 38 ps less setup and 34 ps more hold from the model than flat: its driver at
-the top should be sized for that load. ``vrst_n`` is the exception. Its 3.0 ns bound to the reset
+shields part of it behind the wire. ``vtg_line_start``, whose input the 1.0 model gives as a lumped
+0.242 pF, reads up to 38 ps less setup and 34 ps more hold from the model than flat: up to 1.2 its
+driver at the top should be sized for that load, and from 1.3 the pin carries one gate. ``vrst_n`` is the exception. Its 3.0 ns bound to the reset
 synchronizer ends inside the block, so a model cannot carry it. The block meets it in flat timing,
 and the top needs no more than a clean, asynchronous assertion.
 

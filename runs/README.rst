@@ -220,3 +220,33 @@ lines, the cause and the fix.
      - 0
      - 2,869,895
      - ``release.rst``, ``tapeout.rst``
+   * - 1.3 trial, edit and routing of the touched nets with every other wire held
+     - 7bab635
+     - final database (frozen alone: 13 of 13, 11 nets rerouted)
+     - +0.260 (flow)
+     - 0.000
+     - +0.160 / +0.060 (flow)
+     - 0
+     - 0 on the routed nets
+     - 2,869,895
+     - ``revision.rst``
+   * - release 1.3, first attempt
+     - 9fc95bf
+     - sign-off (FAIL: 1.3 sources and synthesis not built; every layout check passed)
+     - +0.179
+     - 0.000
+     - +0.189 / +0.051
+     - 0
+     - 0
+     - 2,869,895
+     - ``release.rst``
+   * - release 1.3, clean clone, recorded (1.3 in full, 1.0 to 1.2 rebuilt and faults)
+     - 9789bf2
+     - sign-off (PASS)
+     - +0.179
+     - 0.000
+     - +0.189 / +0.051
+     - 0
+     - 0
+     - 2,869,895
+     - ``release.rst``, ``revision.rst``

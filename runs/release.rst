@@ -523,3 +523,105 @@ The frozen check of 1.2 compared the final layout with the 1.1 database before f
 pin order, outline and placement unchanged, and the clock tree changed only at the 150 instances
 that its ``except`` lists (144 spare flip-flops, the two bank bits, their two leaf buffers, the
 clock input buffer and the root that it drives).
+
+Release 1.3
+===========
+
+The run
+-------
+
+Commit 9789bf2, cloned afresh into a scratch folder and run there with an empty HOME as ``make
+signoff SIGNOFF_FLAGS=--record``, on 8 threads. From this release the target builds 1.0, the 1.1
+ECO, 1.2 and 1.3 from empty build folders, signs off 1.3 in full, reads the 1.3 views back against
+that run, runs the floorplan, four-state reset and scan shift checks on every release and the mask
+comparison of 1.3 with 1.2, and runs ``rebuilt`` and ``faults`` of 1.0, 1.1 and 1.2, each in its own
+out folder (``build/signoff_partial/NAME``). A full sign-off of the four releases in a row would
+take about four and a half hours (``make signoff-all``).
+
+A first release run, of commit 9fc95bf, stopped after the sign-off of 1.3 with SIGNOFF FAIL:
+``make signoff`` built the 1.3 layout but neither the 1.3 sources nor their synthesis, which the
+configuration names, so design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power
+and ir failed for a missing file, goals failed on the two bench figures and the range fault could
+not apply its patch. Every layout check passed in it (frozen 13 of 13, DRC, LVS, routing, slack).
+Commit 9789bf2 adds ``make revision-synth`` to the build.
+
+.. list-table:: Duration
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of the four releases, views of each
+     - 14:52
+     - about 3 minutes, most stages served from the tools' caches
+   * - sign-off command on 1.3
+     - about 14:55
+     - about 66 minutes, DRC 3,929 s
+   * - 1.3 read-back, project checks of the four releases, mask comparison, partial runs of 1.0,
+       1.1 and 1.2
+     - about 16:01
+     - about 12 minutes
+   * - whole target
+     - 14:52
+     - 81 min 35 s
+
+1.3 gave SIGNOFF PASS with 31 checks. ``lock`` had nothing to judge in the scratch clone, which has
+no locked copy beside it. The summary lines (notes left out but for the ones that say what a check
+did not cover):
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  bench        15 of 15 items passed, 25 s
+    PASS  placement    3 of 3 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 70 s
+    PASS  antenna      1 of 1 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 122 s
+    PASS  crossings    3 of 3 items passed, 145 s
+    PASS  macros       11 of 11 items passed, 203 s
+    PASS  equiv        6 of 6 items passed, 204 s
+            note: compared only with scan_en = 0
+    PASS  parasitics   3 of 3 items passed, 217 s
+    PASS  electrical   19 of 19 items passed, 220 s
+    PASS  slack        36 of 36 items passed, 223 s
+    PASS  corners      12 of 12 items passed, 223 s
+    PASS  exceptions   3 of 3 items passed, 346 s
+    PASS  constrained  19 of 19 items passed, 346 s
+    PASS  clocks       10 of 10 items passed, 346 s
+    PASS  sdc          20 of 20 items passed, 347 s
+    PASS  frozen       13 of 13 items passed, 383 s
+    PASS  coverage     3 of 3 items passed, 409 s
+    PASS  gatesim      24 of 24 items passed, 463 s
+    PASS  power        3 of 3 items passed, 485 s
+    PASS  routing      6 of 6 items passed, 617 s
+    PASS  mutants      2 of 2 items passed, 654 s
+    PASS  ir           2 of 2 items passed, 802 s
+    PASS  rtl          7 of 7 items passed, 920 s
+            note: compared only with scan_en = 0
+    PASS  lvs          11 of 11 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 3929 s
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 40 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oneida_scl_1_3: 31 passed; not applicable: lock, levels, record
+
+After it, in the same target:
+
+* ``make revision-read-signoff``: every mode and corner within the bound, 3.4 ps at most;
+  ``vtg_line_start`` judged (-1.3 ps setup and -1.8 ps hold at slow), ``vrst_n`` outside with its
+  reason.
+* floorplan check, four-state reset check (``XCHECK PASS``) and scan shift check (``SCAN PASS``)
+  on 1.0, 1.1, 1.2 and 1.3.
+* ``make revision-masks``: Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3 differ from 1.2's
+  GDS, the held layers do not.
+* partial runs: 1.0 rebuilt 4 of 4 and faults 4 of 4; 1.1 rebuilt 4 of 4 (it lists no fault); 1.2
+  rebuilt 6 of 6 and faults 2 of 2. The views of 1.0, 1.1 and 1.2 therefore rebuilt byte for byte
+  from the checkout, and their faults still fail the checks that they target. The 1.2 read-back
+  against its own sign-off stands in the Release 1.2 section above, since no full 1.2 run is made.
+
+``runs/signoff.csv`` has the 17 recorded figures of 1.3; the rows of 1.0, 1.1 and 1.2 are those of
+their release runs. The 1.3 figures against 1.2 are in ``runs/revision.rst``.

@@ -33,6 +33,23 @@ oneida_scl_1_2,setup_slack_ns,0.179159
 oneida_scl_1_2,synth_cells,99743
 oneida_scl_1_2,timed_endpoints,55059
 oneida_scl_1_2,wire_length_um,6.30415e+06
+oneida_scl_1_3,bench_cycles,43340
+oneida_scl_1_3,bench_frame_interval_strobes,24
+oneida_scl_1_3,bench_latency_cycles,21
+oneida_scl_1_3,bench_line_cycles,1940
+oneida_scl_1_3,cell_area_um2,1.79639e+06
+oneida_scl_1_3,core_area_um2,4.50418e+06
+oneida_scl_1_3,die_area_um2,4.69404e+06
+oneida_scl_1_3,excepted_endpoints,6
+oneida_scl_1_3,exceptions,7
+oneida_scl_1_3,hold_slack_ns,0.051352
+oneida_scl_1_3,max_delays_ns,3
+oneida_scl_1_3,period_ns,6.1728
+oneida_scl_1_3,power_mw,106.698
+oneida_scl_1_3,setup_slack_ns,0.179159
+oneida_scl_1_3,synth_cells,99749
+oneida_scl_1_3,timed_endpoints,55059
+oneida_scl_1_3,wire_length_um,6.30458e+06
 oneida_scl_eco,bench_cycles,43340
 oneida_scl_eco,bench_frame_interval_strobes,24
 oneida_scl_eco,bench_latency_cycles,21
