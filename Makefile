@@ -7,6 +7,8 @@ export FLOW_HOME PDK_ROOT
 
 DIRECTIONS ?= 16
 BUILD      ?= build/$(DESIGN)
+# the sign-off configuration whose settings and pending keys a build takes
+CONFIGURATION ?= $(DESIGN)
 THREADS    := 8
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
@@ -28,8 +30,8 @@ export UTILIZATION ASPECT CORE_SIZE CORE_MARGIN CHANNEL PAIR_GAP PIN_HALO RING_C
 export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
 export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
-export PLACE_DENSITY CAPTURE_DEPTH PICTURE_RESOLUTION
-export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_TOLERANCE
+export PLACE_DENSITY CAPTURE_DEPTH PORT_REGISTER_REACH LIMITS_FILE OUTLINE_REFERENCE UTILIZATION_CEILING PICTURE_RESOLUTION
+export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_REFERENCE REPAIR_MACRO_OUTPUTS MACRO_CLOCK_TOLERANCE
 export SLOT_LEAD_LEAST SLOT_LEAD_MOST SLOT_LEAD_HOLD KERNEL_LEAD_LEAST KERNEL_LEAD_MOST KERNEL_LEAD_HOLD
 export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
@@ -272,7 +274,7 @@ $(REPORTS)/route_%_timing.txt: $(BUILD)/5_2_route.odb flow/mode_timing.tcl
 
 # placement through detailed routing, then the router, net and slack checks and equivalence
 ci-route: $(BUILD)/5_2_route.odb $(REPORTS)/route_func_timing.txt $(REPORTS)/route_shift_timing.txt
-	tclsh flow/check_route.tcl $(REPORTS) signoff/pending
+	tclsh flow/check_route.tcl $(CONFIGURATION) $(REPORTS) signoff/pending
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/5_2_route.v
 
 # pictures of the routed layout and of the global route's use of the tracks
@@ -308,7 +310,7 @@ check-def:
 
 # constraints and taps on the placed DEF
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def -j $(THREADS) --out $(BUILD)/signoff_early > $(LOGS)/early.log 2>&1; \
+	signoff run signoff/$(CONFIGURATION).toml --early $(BUILD)/3_place.def -j $(THREADS) --out $(BUILD)/signoff_early > $(LOGS)/early.log 2>&1; \
 	  status=$$?; tail -25 $(LOGS)/early.log; exit $$status
 
 # synthesis through placement, then the checks
@@ -331,6 +333,7 @@ ci: | $(LOGS)
 	$(MAKE) eco-ci
 	$(MAKE) tapeout-ci
 	$(MAKE) revision-ci
+	$(MAKE) grade-ci
 
 # the ECO in CI: its bench through the sign-off command, its stages through detailed routing with the
 # router, net and slack checks and equivalence, and the scan shift on its routed netlist
@@ -489,7 +492,7 @@ $(ECO_REPORTS)/route_%_timing.txt: $(ECO_BUILD)/5_2_route.odb flow/mode_timing.t
 # the ECO through detailed routing, then the router, net and slack checks and equivalence with the
 # patched RTL
 eco-ci-route: $(ECO_BUILD)/5_2_route.odb $(ECO_REPORTS)/route_func_timing.txt $(ECO_REPORTS)/route_shift_timing.txt
-	tclsh flow/check_route.tcl $(ECO_REPORTS) signoff/pending
+	tclsh flow/check_route.tcl $(DESIGN)_eco $(ECO_REPORTS) signoff/pending
 	$(MAKE) equivalence EQ_BUILD=$(ECO_BUILD) EQ_RTL="$(ECO_RTL)" EQ_NETLIST=$(ECO_BUILD)/5_2_route.v
 
 # the project's own checks on the ECO: floorplan and chains, four-state reset, scan shift
@@ -565,7 +568,7 @@ tapeout-checks: $(TAPEOUT_BUILD)/6_final.odb
 # 1.2 through detailed routing, then the router, net and slack checks, equivalence with the patched
 # RTL through the 1.1 synthesis, and the scan shift on its routed netlist
 tapeout-ci-route: $(TAPEOUT_BUILD)/5_2_route.odb $(TAPEOUT_REPORTS)/route_func_timing.txt $(TAPEOUT_REPORTS)/route_shift_timing.txt
-	tclsh flow/check_route.tcl $(TAPEOUT_REPORTS) signoff/pending
+	tclsh flow/check_route.tcl $(DESIGN)_1_2 $(TAPEOUT_REPORTS) signoff/pending
 	$(MAKE) equivalence EQ_BUILD=$(ECO_BUILD) EQ_WORK=$(TAPEOUT_BUILD) EQ_RTL="$(ECO_RTL)" EQ_NETLIST=$(TAPEOUT_BUILD)/5_2_route.v
 	$(MAKE) scancheck SCAN_NETLIST=$(TAPEOUT_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(TAPEOUT_BUILD)/scancheck
 
@@ -740,7 +743,7 @@ revision-ci: revision-src | $(LOGS)
 	  status=$$?; tail -6 $(LOGS)/signoff_1_3_ci.log; exit $$status
 	$(MAKE) revision-equivalence
 	$(MAKE) $(REVISION_REPORTS)/route_func_timing.txt $(REVISION_REPORTS)/route_shift_timing.txt
-	tclsh flow/check_route.tcl $(REVISION_REPORTS) signoff/pending
+	tclsh flow/check_route.tcl $(DESIGN)_1_3 $(REVISION_REPORTS) signoff/pending
 	$(MAKE) revision-masks
 	$(MAKE) equivalence EQ_BUILD=$(REVISION_BUILD) EQ_RTL="$(REVISION_RTL)" EQ_NETLIST=$(REVISION_BUILD)/6_final.v
 	$(MAKE) revision-check-def
@@ -755,3 +758,86 @@ $(REVISION_REPORTS)/revision.png: $(REVISION_BUILD)/6_final.odb flow/revision_pi
 	$(PYTHON_EXE) flow/revision_picture.py --before $(TAPEOUT_BUILD)/handoff/$(DESIGN).gds --after $(REVISION_BUILD)/handoff/$(DESIGN).gds \
 	  --top $(DESIGN) --def $(REVISION_BUILD)/6_final.def --map $(REVISION_REPORTS)/spare_map.txt \
 	  --window 2470,500,2653.44,840 --scale 2.5 --out $@
+
+# Release 2.0, the 180 MHz grade of the 1.3 function, laid out anew on 1.3's outline and pins. Its
+# RTL patches in grade/rtl apply to a copy of its own after the 1.1 and 1.3 patches, and its stages
+# are the base flow's, run in its own build folder with its own constraints and settings.
+GRADE        := $(DESIGN)_180
+GRADE_BUILD  := build/$(GRADE)
+GRADE_SRC    := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) $(sort $(wildcard grade/tb/*.patch))
+GRADE_RTL    := $(subst $(ECO_SRC)/,$(GRADE_SRC)/,$(ECO_RTL))
+GRADE_LOGS   := $(GRADE_BUILD)/logs
+GRADE_REPORTS := $(GRADE_BUILD)/reports
+GRADE_FLOW    = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" CONFIGURATION=$(GRADE) \
+  SDC_FUNC=flow/constraints/grade/func.sdc SDC_SHIFT=flow/constraints/grade/shift.sdc
+
+.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-route grade-finish
+grade-src: $(GRADE_SRC)/applied
+$(GRADE_SRC)/applied: $(ECO_PATCHES) $(REVISION_PATCHES) $(GRADE_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)/tests
+	cp -r rtl tb model design.json $(GRADE_SRC)/
+	cp -r tests/cases $(GRADE_SRC)/tests/
+	for patch in $(ECO_PATCHES) $(REVISION_PATCHES) $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(GRADE_RTL): $(GRADE_SRC)/applied ;
+
+grade-synth: $(GRADE_SRC)/applied
+	$(MAKE) synth $(GRADE_FLOW)
+
+grade-place: grade-synth
+	$(MAKE) place $(GRADE_FLOW)
+
+grade-cts: grade-place
+	$(MAKE) cts $(GRADE_FLOW)
+
+grade-grt: grade-cts
+	$(MAKE) grt $(GRADE_FLOW)
+
+grade-route: grade-grt
+	$(MAKE) route $(GRADE_FLOW)
+
+grade-finish: grade-route
+	$(MAKE) finish $(GRADE_FLOW)
+
+# the failing endpoints of the grade by class, at a stage given as CLASS_STAGE (place, cts, grt
+# or route), with the wires of that stage
+CLASS_STAGE ?= route
+CLASS_DB_place := 3_3_place.odb
+CLASS_DB_cts   := 4_1_cts.odb
+CLASS_DB_grt   := 5_1_grt.odb
+CLASS_DB_route := 5_2_route.odb
+CLASS_WIRES_place := placement
+CLASS_WIRES_cts   := placement
+CLASS_WIRES_grt   := global
+CLASS_WIRES_route := extracted
+.PHONY: grade-classes
+grade-classes:
+	CLASS_DB=$(GRADE_BUILD)/$(CLASS_DB_$(CLASS_STAGE)) CLASS_WIRES=$(CLASS_WIRES_$(CLASS_STAGE)) \
+	  $(if $(filter route,$(CLASS_STAGE)),CLASS_SPEF=$(GRADE_BUILD)/5_2_route.spef) \
+	  CLASS_REPORT=$(GRADE_REPORTS)/classes_$(CLASS_STAGE).txt $(MAKE) run $(GRADE_FLOW) SCRIPT=flow/timing_classes.tcl
+	cat $(GRADE_REPORTS)/classes_$(CLASS_STAGE).txt
+
+# the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
+.PHONY: grade-check-def grade-checks grade-ci
+grade-check-def:
+	$(MAKE) check-def $(GRADE_FLOW) CHECK_DEF=$(GRADE_BUILD)/6_final.def CHECK_LOGS=$(GRADE_LOGS)
+
+grade-checks: grade-finish
+	$(MAKE) grade-check-def
+	$(MAKE) xcheck RTL_FILES="$(GRADE_RTL)" XCHECK=$(GRADE_BUILD)/xcheck
+	$(MAKE) scancheck SCAN_NETLIST=$(GRADE_BUILD)/6_final.v SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt SCANCHECK=$(GRADE_BUILD)/scancheck
+
+# the grade in CI: its bench on the patched RTL through the sign-off command, its flow through
+# detailed routing with the placement, floorplan, early, router, net and slack checks and
+# equivalence, and the scan shift on its routed netlist
+grade-ci: grade-src | $(LOGS)
+	signoff run signoff/$(GRADE).toml --only design,bench -j $(THREADS) --out $(GRADE_BUILD)/signoff_ci > $(LOGS)/signoff_180_ci.log 2>&1; \
+	  status=$$?; tail -6 $(LOGS)/signoff_180_ci.log; exit $$status
+	$(MAKE) grade-synth
+	$(MAKE) ci-flow $(GRADE_FLOW)
+	$(MAKE) ci-route $(GRADE_FLOW)
+	$(MAKE) scancheck SCAN_NETLIST=$(GRADE_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt SCANCHECK=$(GRADE_BUILD)/scancheck

@@ -49,19 +49,38 @@ set summary [open $::env(REPORTS)/floorplan.txt]
 regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} [gets $summary] -> synth_cells synth_macros
 close $summary
 set planned [expr {($synth_cells + $synth_macros) / $core_area}]
-judge [expr {$planned >= $target_utilization && $planned < $target_utilization + 0.005}] \
-  [format "core %.2f x %.2f um, utilization at synthesis %.4f" $core_width $core_height $planned]
+if {$::env(UTILIZATION_CEILING) eq ""} {
+  judge [expr {$planned >= $target_utilization && $planned < $target_utilization + 0.005}] \
+    [format "core %.2f x %.2f um, utilization at synthesis %.4f" $core_width $core_height $planned]
+} else {
+  # a later grade keeps the outline, so its utilization only has a ceiling
+  lassign $::env(CORE_SIZE) core_width_set core_height_set
+  judge [expr {abs($core_width - $core_width_set) < 0.005 && abs($core_height - $core_height_set) < 0.005}] \
+    [format "core %.2f x %.2f um, as set" $core_width $core_height]
+  judge [expr {$planned <= $::env(UTILIZATION_CEILING)}] \
+    [format "utilization at synthesis %.4f, ceiling %.3f" $planned $::env(UTILIZATION_CEILING)]
+}
 
 # the die is the outline: its aspect within a site or row of the target, its area within the goal
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set die_area [expr {$die_width * $die_height}]
-set limits [open signoff/oneida_scl.limits.toml]
+set limits [open $::env(LIMITS_FILE)]
 set die_area_goal ""
 regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_area_goal
 close $limits
-judge [expr {$die_area_goal ne ""}] "die area goal $die_area_goal um2 in the locked limits"
+judge [expr {$die_area_goal ne ""}] "die area goal $die_area_goal um2 in $::env(LIMITS_FILE)"
+
+# a drop-in for an earlier release keeps its die exactly, as its abstract gives it
+if {$::env(OUTLINE_REFERENCE) ne ""} {
+  set reference [open $::env(OUTLINE_REFERENCE)]
+  regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $reference] -> reference_width reference_height
+  close $reference
+  judge [expr {[info exists reference_width] && abs([um [$die dx]] - $reference_width) < 0.005
+    && abs([um [$die dy]] - $reference_height) < 0.005 && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die %.2f x %.2f um at the origin, as in %s" [um [$die dx]] [um [$die dy]] $::env(OUTLINE_REFERENCE)]
+}
 judge [expr {abs($die_width / $die_height - $target_aspect) <= $target_aspect_tolerance}] \
   [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 judge [expr {$die_area_goal ne "" && $die_area <= $die_area_goal}] [format "die area %.0f um2" $die_area]
@@ -82,6 +101,29 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
 puts [format "note  utilization after placement %.3f" [expr {$placed_area / $core_area}]]
+
+# functional port registers of a grade that asks for it, each near its pins
+if {$::env(PORT_REGISTER_REACH) ne ""} {
+  source flow/port_registers.tcl
+  set farthest 0.0
+  set far {}
+  set counted 0
+  foreach port [port_registers $block] {
+    lassign $port side along x y registers name
+    foreach register $registers {
+      set box [$register getBBox]
+      set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+      incr counted
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name "[$register getName] at $name"
+      }
+      if {$distance > $::env(PORT_REGISTER_REACH)} { lappend far [format "%s %.0f um from %s" [$register getName] $distance $name] }
+    }
+  }
+  judge [expr {$counted > 0 && ![llength $far]}] [format "%d port registers within %s um of their pins, farthest %.0f um %s %s" \
+    $counted $::env(PORT_REGISTER_REACH) $farthest [expr {$counted ? $farthest_name : ""}] [join [lrange $far 0 3] ", "]]
+}
 
 # macros, inside the core, on the grid, apart by a channel or back to back
 set macros {}

@@ -1,4 +1,8 @@
-lassign $argv reports pending_file
+lassign $argv configuration reports pending_file
+if {$pending_file eq ""} {
+  puts "usage: check_route.tcl CONFIGURATION REPORTS PENDING"
+  exit 1
+}
 
 proc read_lines {file} {
   set channel [open $file]
@@ -14,8 +18,8 @@ if {!$found} {
   puts "FAIL  route summary unreadable"
   exit 1
 }
-set items [list route_drc $violations "router violations" route_unrouted $unrouted "unrouted nets" \
-  route_antennas $antennas "antenna violations"]
+set items [list ${configuration}_route_drc $violations "router violations" ${configuration}_route_unrouted $unrouted "unrouted nets" \
+  ${configuration}_route_antennas $antennas "antenna violations"]
 
 # worst slack of each check, corner and mode
 foreach mode {func shift} {
@@ -23,7 +27,7 @@ foreach mode {func shift} {
   set lines 0
   foreach line [read_lines $file] {
     if {[regexp {^\S+ (setup|hold)\s+(\S+)\s+worst\s+(\S+) tns\s+(\S+) failing (\d+)} $line -> check corner worst total failing]} {
-      lappend items route_${check}_${mode}_$corner [expr {$worst < 0 ? $worst : 0}] "$check slack, worst $worst ns, tns $total ns, $failing endpoints"
+      lappend items ${configuration}_route_${check}_${mode}_$corner [expr {$worst < 0 ? $worst : 0}] "$check slack, worst $worst ns, tns $total ns, $failing endpoints"
       incr lines
     }
   }
@@ -42,8 +46,9 @@ if {[file exists $pending_file]} {
   }
 }
 
-# A miss whose key is listed as pending is reported and let pass. A listed key that no longer
-# misses fails, so that the list stays current.
+# Keys carry the configuration, so a miss listed for one release leaves the others' checks as they
+# are. A miss whose key is listed as pending is reported and let pass. A listed key of this
+# configuration that no longer misses fails, so that the list stays current.
 set failures 0
 foreach {key value text} $items {
   set listed [expr {$key in $pending}]

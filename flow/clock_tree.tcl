@@ -85,6 +85,20 @@ proc mean_arrival {registers} {
   expr {$sum / [llength $registers]}
 }
 
+# the capture registers' clock that a macro's lead counts from: their mean, or their earliest, whose
+# read path has the least time
+proc reference_arrival {registers} {
+  if {$::env(MACRO_CLOCK_REFERENCE) eq "mean"} {
+    return [mean_arrival $registers]
+  }
+  set earliest ""
+  foreach register $registers {
+    set arrival [clock_arrival "[$register getName]/CLK" max]
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+  }
+  return $earliest
+}
+
 # one buffer, or two in series where one alone leads too far, at the macro's clock pin
 proc hang {macro net depth} {
   set name [$macro getName]
@@ -121,7 +135,7 @@ proc unhang {macro net depth} {
 }
 
 # Planned skew: each macro is hung on the tree net above its capture registers whose arrival,
-# with the buffer's own delay, leads the registers' mean by the planned amount.
+# with the buffer's own delay, leads the registers' mean, or their earliest, by the planned amount.
 set lead $::env(MACRO_CLOCK_LEAD)
 set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
 set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
@@ -134,7 +148,7 @@ foreach macro $macros {
       if {[lsearch -exact $candidates $net] < 0} { lappend candidates $net }
     }
   }
-  set target [expr {[mean_arrival $registers] - $lead}]
+  set target [expr {[reference_arrival $registers] - $lead}]
   set delay 0.15
   set tried {}
   set best ""
@@ -154,7 +168,7 @@ foreach macro $macros {
       set output [hang $macro $choice $depth]
       set arrival [clock_arrival "[$macro getName]/A_CLK" max]
       set slew [get_property [get_pins "[$macro getName]/A_CLK"] slew_max_rise]
-      set skew [expr {[mean_arrival $registers] - $arrival}]
+      set skew [expr {[reference_arrival $registers] - $arrival}]
       if {$depth == 1} {
         set delay [expr {$arrival - [net_arrival $choice]}]
       }

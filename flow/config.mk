@@ -64,6 +64,14 @@ MACRO_STRAP_PITCH := 20.0
 # placement
 PLACE_DENSITY := 0.60
 CAPTURE_DEPTH := 11.34
+# greatest distance from a functional port's register to its pins (um); empty places them freely
+PORT_REGISTER_REACH :=
+
+# floorplan check: the locked limits it reads, and for a later grade the abstract whose die it keeps
+# and the ceiling of its utilization at synthesis; empty keeps the 56% window
+LIMITS_FILE  := signoff/oneida_scl.limits.toml
+OUTLINE_REFERENCE :=
+UTILIZATION_CEILING :=
 
 # picture, microns per pixel
 PICTURE_RESOLUTION := 2
@@ -83,6 +91,11 @@ MACRO_CLOCK_LEAD := 0.5
 MACRO_CLOCK_LEAD_MIN := 0.4
 MACRO_CLOCK_LEAD_MAX := 0.6
 MACRO_CLOCK_SLEW := 0.15
+# the capture registers' arrival that the lead counts from: mean or earliest
+MACRO_CLOCK_REFERENCE := mean
+# nets from the SRAMs' read data pins to their capture registers left to repair (1) or kept as
+# placed (0)
+REPAIR_MACRO_OUTPUTS := 1
 
 # windows of the macro clock lead (ns), derived in the specification: least lead to the earliest
 # capture register (read setup), most lead to the latest launching register (input setup), most
@@ -132,3 +145,8 @@ SPARE_CLEARANCE := 10
 
 # release 1.2's clock input buffer, beside the vclk pin, of the size of the tree's root
 CLOCK_INPUT_BUFFER := sg13g2_buf_16
+
+# the 180 MHz grade's own settings
+ifeq ($(CONFIGURATION),oneida_scl_180)
+include flow/grade.mk
+endif

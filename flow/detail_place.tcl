@@ -3,6 +3,22 @@ source flow/load.tcl
 
 set reports $::env(REPORTS)
 
+# Where a build asks for it, the SRAMs' read data nets stay as placed: each runs from its pin to a
+# capture register in the strip beside it, and a repair buffer there only lengthens the read.
+if {!$::env(REPAIR_MACRO_OUTPUTS)} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      if {[string match A_DOUT* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+        set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]]
+        incr kept
+      }
+    }
+  }
+  puts "placement: $kept read data nets kept from repair"
+}
+
 # port buffers, then slew, load and fanout, which also gives scan_en and the reset their trees
 buffer_ports
 estimate_parasitics -placement

@@ -54,6 +54,7 @@ report_macro_clocks $reports/grt_macro_clocks.txt
 set overflow [overflow_markers $reports/grt_congestion_final.rpt]
 puts "global route: $overflow overflow markers"
 if {$overflow} {
+  write_db $::env(BUILD)/5_1_grt_overflow.odb
   error "global route: $overflow gcells overflow, see $reports/grt_congestion_final.rpt"
 }
 

@@ -1,0 +1,33 @@
+# Settings of the 180 MHz grade, which take the place of the base flow's where they differ. The
+# base flow's own stay as they are, so that 1.0 rebuilds unchanged.
+
+# SRAM clock lead: a read of 5.46 ns (line slots) or 5.62 ns (kernel tables) at the slow corner and
+# a capture setup of 0.325 ns leave 5.5555 - 0.185 ns too little, so each macro is clocked about
+# 0.75 ns ahead of its capture registers; the fast-corner hold bounds of 1.67 and 1.70 ns and the
+# input pins' setup bound it from above
+MACRO_CLOCK_LEAD := 0.75
+MACRO_CLOCK_LEAD_MIN := 0.65
+MACRO_CLOCK_LEAD_MAX := 0.85
+
+# The trial's global route overflowed by one or two vertical tracks in the 112 um channel between
+# the middle macro pairs, where every route between the two halves of the die crosses the macro
+# rows; as for 1.0 at luma slot 4's pin edge, the vertical layers Metal2 and Metal4 keep less in
+# reserve.
+GRT_ADJUSTMENTS := Metal2:0.30 Metal3:0.25 Metal4:0.05 Metal5:0.05
+
+# Each macro's lead counts from its earliest capture register, whose read has the least time, and
+# its read data nets stay free of repair: the trial clocked luma slot 4's capture registers over
+# 0.49 ns, and repair had put rebuffers on 39 of luma slot 1's 64 read data nets.
+MACRO_CLOCK_REFERENCE := earliest
+REPAIR_MACRO_OUTPUTS := 0
+
+# functional port registers within 200 um of their pins, since the port budgets leave 2.27 ns from
+# register to output and 2.24 ns from the strobe to its first register; in 1.3 err_input lay
+# 1.76 mm and line_start 2.3 mm from their pins
+PORT_REGISTER_REACH := 200
+
+# floorplan check of the grade: its own limits, 1.3's die exactly, and the utilization at synthesis
+# under the budget of about 100,000 um2 of new cells on 1.3's core
+LIMITS_FILE := signoff/oneida_scl_180.limits.toml
+OUTLINE_REFERENCE := views/1.3/oneida_scl.lef
+UTILIZATION_CEILING := 0.584
