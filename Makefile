@@ -31,7 +31,7 @@ export SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export SCAN_MAP SCAN_CHAINS SCAN_NOT_LAST
 export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PORT_REGISTER_REACH LIMITS_FILE OUTLINE_REFERENCE UTILIZATION_CEILING PICTURE_RESOLUTION
-export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_REFERENCE REPAIR_MACRO_OUTPUTS MACRO_CLOCK_TOLERANCE
+export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_REFERENCE REPAIR_MACRO_OUTPUTS RESET_TREE_SOURCE RESET_TREE_BUFFER RESET_TREE_LEAF MACRO_CLOCK_TOLERANCE
 export SLOT_LEAD_LEAST SLOT_LEAD_MOST SLOT_LEAD_HOLD KERNEL_LEAD_LEAST KERNEL_LEAD_MOST KERNEL_LEAD_HOLD
 export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
@@ -65,7 +65,7 @@ $(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb flow/pdn.tcl
 
 # placement, scan chains, repair
 global: $(BUILD)/3_1_global.odb
-$(BUILD)/3_1_global.odb: $(BUILD)/2_3_pdn.odb flow/global_place.tcl $(SDC_FUNC)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_3_pdn.odb flow/global_place.tcl flow/port_registers.tcl $(SDC_FUNC)
 	$(call layout,3_1_global,flow/global_place.tcl)
 
 stitch: $(BUILD)/3_2_stitch.odb
@@ -73,7 +73,7 @@ $(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl
 	$(call layout,3_2_stitch,flow/scan_stitch.tcl)
 
 place: $(BUILD)/3_3_place.odb
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/detail_place.tcl $(SDC_FUNC)
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(SDC_FUNC)
 	$(call layout,3_3_place,flow/detail_place.tcl)
 
 # clock tree, with the SRAMs clocked ahead of their capture registers, and repair
@@ -769,8 +769,9 @@ GRADE_PATCHES := $(sort $(wildcard grade/rtl/*.patch)) $(sort $(wildcard grade/t
 GRADE_RTL    := $(subst $(ECO_SRC)/,$(GRADE_SRC)/,$(ECO_RTL))
 GRADE_LOGS   := $(GRADE_BUILD)/logs
 GRADE_REPORTS := $(GRADE_BUILD)/reports
+# The scan map is named, since the calling make exports its own.
 GRADE_FLOW    = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" CONFIGURATION=$(GRADE) \
-  SDC_FUNC=flow/constraints/grade/func.sdc SDC_SHIFT=flow/constraints/grade/shift.sdc
+  SDC_FUNC=flow/constraints/grade/func.sdc SDC_SHIFT=flow/constraints/grade/shift.sdc SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt
 
 .PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-route grade-finish
 grade-src: $(GRADE_SRC)/applied
@@ -820,6 +821,25 @@ grade-classes:
 	  $(if $(filter route,$(CLASS_STAGE)),CLASS_SPEF=$(GRADE_BUILD)/5_2_route.spef) \
 	  CLASS_REPORT=$(GRADE_REPORTS)/classes_$(CLASS_STAGE).txt $(MAKE) run $(GRADE_FLOW) SCRIPT=flow/timing_classes.tcl
 	cat $(GRADE_REPORTS)/classes_$(CLASS_STAGE).txt
+
+# the grade's hand-off views from the corner extractions, as for 1.2, and their read-back against
+# the grade's sign-off run
+.PHONY: grade-views grade-release-views grade-read-views grade-read-signoff
+grade-views: grade-finish
+	$(MAKE) views $(GRADE_FLOW) VIEW_EXTRACTION=corners -o $(GRADE_BUILD)/6_final.odb
+
+grade-release-views: grade-views
+	mkdir -p views/2.0
+	cp $(GRADE_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),$(GRADE_BUILD)/handoff/$(DESIGN)_$(mode).sdc) views/2.0/
+
+grade-read-views: grade-views
+	$(MAKE) read-views $(GRADE_FLOW) VIEW_EXTRACTION=corners -o $(GRADE_BUILD)/6_final.odb
+
+GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
+grade-read-signoff: grade-views
+	$(MAKE) read-signoff $(GRADE_FLOW) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SIGNOFF_UNJUDGED=vrst_n \
+	  -o $(GRADE_BUILD)/6_final.odb
 
 # the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
 .PHONY: grade-check-def grade-checks grade-ci

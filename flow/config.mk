@@ -93,6 +93,11 @@ MACRO_CLOCK_LEAD_MAX := 0.6
 MACRO_CLOCK_SLEW := 0.15
 # the capture registers' arrival that the lead counts from: mean or earliest
 MACRO_CLOCK_REFERENCE := mean
+# the cell whose output, the synchronized reset, gets a tree of its own before repair, and the
+# tree's cells; an empty source leaves the reset to repair
+RESET_TREE_SOURCE :=
+RESET_TREE_BUFFER := sg13g2_buf_8
+RESET_TREE_LEAF := sg13g2_buf_4
 # nets from the SRAMs' read data pins to their capture registers left to repair (1) or kept as
 # placed (0)
 REPAIR_MACRO_OUTPUTS := 1

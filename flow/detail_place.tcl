@@ -19,6 +19,11 @@ if {!$::env(REPAIR_MACRO_OUTPUTS)} {
   puts "placement: $kept read data nets kept from repair"
 }
 
+# the synchronized reset's own tree, where a build asks for one
+if {$::env(RESET_TREE_SOURCE) ne ""} {
+  source flow/reset_tree.tcl
+}
+
 # port buffers, then slew, load and fanout, which also gives scan_en and the reset their trees
 buffer_ports
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ MACRO_CLOCK_LEAD_MAX := 0.85
 # the middle macro pairs, where every route between the two halves of the die crosses the macro
 # rows; as for 1.0 at luma slot 4's pin edge, the vertical layers Metal2 and Metal4 keep less in
 # reserve.
-GRT_ADJUSTMENTS := Metal2:0.30 Metal3:0.25 Metal4:0.05 Metal5:0.05
+GRT_ADJUSTMENTS := Metal2:0.25 Metal3:0.25 Metal4:0.05 Metal5:0.05
 
 # Each macro's lead counts from its earliest capture register, whose read has the least time, and
 # its read data nets stay free of repair: the trial clocked luma slot 4's capture registers over
@@ -31,3 +31,8 @@ PORT_REGISTER_REACH := 200
 LIMITS_FILE := signoff/oneida_scl_180.limits.toml
 OUTLINE_REFERENCE := views/1.3/oneida_scl.lef
 UTILIZATION_CEILING := 0.584
+
+# The synchronized reset gets a tree of its own from the synchronizer's bypass multiplexer: repair
+# had strung up to 40 buffers on it, and recovery at u_line_buffer's read data registers missed
+# by 0.014 ns at sign-off.
+RESET_TREE_SOURCE := u_reset_sync.u_bypass
