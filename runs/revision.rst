@@ -130,6 +130,13 @@ extraction: ``m_axis_tdata[4]`` +0.583 ns setup (slow) and +0.410 ns hold (fast)
    differs Metal4 50/0 14 shapes
    mask_diff: held layers unchanged
 
+The comparison's first line, "41 placements added, 37 removed", counts the GDS's via cells, which
+the merge places in the top cell like cells. Listed by cell name from the 1.2 and 1.3 GDS files of
+a clean-clone ``make ci`` of a1d4435, the 41 added placements are 13 ``VIA_Via1_XY``,
+2 ``VIA_Via1_YY``, 20 ``VIA_Via2_YX`` and 6 ``VIA_Via3_XY``, and the 37 removed ones are
+6 ``VIA_Via1_XY``, 6 ``VIA_Via1_YY``, 22 ``VIA_Via2_YX`` and 3 ``VIA_Via3_XY``. None is a
+standard cell or a macro, as the frozen placement check also holds.
+
 The goals were set from these figures and committed with the stage in 7bab635, before the first
 full run:
 
