@@ -344,11 +344,12 @@ eco-ci: eco-src | $(LOGS)
 	$(MAKE) eco-ci-route
 	$(MAKE) scancheck SCAN_NETLIST=$(ECO_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(ECO_REPORTS)/scan_chains.txt SCANCHECK=$(ECO_BUILD)/scancheck
 
-# Every stage of 1.0, of the 1.1 ECO, of the 1.2 stage and of the 1.3 revision from empty build
-# folders to GDS and the hand-off views. A full sign-off run takes about an hour, so make signoff
-# signs off 1.3 in full (the only run that takes SIGNOFF_FLAGS, such as --record), reads the 1.3
-# views back against it, runs the project's own checks on every release and, for 1.0, 1.1 and 1.2,
-# the sign-off checks that prove their views and faults unchanged, each in an out folder of its own.
+# Every stage of 1.0, of the 1.1 ECO, of the 1.2 stage, of the 1.3 revision and of the 180 MHz
+# grade from empty build folders to GDS and the hand-off views. A full sign-off run takes about an
+# hour, so make signoff signs off 1.3 and then 2.0 in full (the only runs that take SIGNOFF_FLAGS,
+# such as --record), reads each one's views back against its run, runs the project's own checks on
+# every release and, for 1.0, 1.1 and 1.2, the sign-off checks that prove their views and faults
+# unchanged, each in an out folder of its own. It fails at the end if either full run failed.
 # make signoff-all signs off every release in full, one run at a time (SIGNOFF_JOBS), since two side
 # by side took 46.6 GB of the machine's 48 while both checked their rule decks.
 SIGNOFF_FLAGS ?=
@@ -356,15 +357,16 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_JOBS ?= 1
 SIGNOFF_PARTIAL := rebuilt,faults
 SIGNOFF_RELEASES = $(DESIGN):$(BUILD) $(DESIGN)_eco:$(ECO_BUILD) $(DESIGN)_1_2:$(TAPEOUT_BUILD)
-SIGNOFF_RUNS = $(DESIGN)_1_3:$(REVISION_BUILD) $(SIGNOFF_RELEASES)
+SIGNOFF_RUNS = $(DESIGN)_1_3:$(REVISION_BUILD) $(GRADE):$(GRADE_BUILD) $(SIGNOFF_RELEASES)
 .PHONY: signoff-build signoff-checks signoff-all
 signoff-build:
-	rm -rf $(BUILD) $(ECO_BUILD) $(TAPEOUT_BUILD) $(REVISION_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(TAPEOUT_BUILD) $(REVISION_BUILD) $(GRADE_BUILD)
 	$(MAKE) finish views
 	$(MAKE) eco-finish eco-views
 	$(MAKE) tapeout-finish tapeout-views
 	$(MAKE) revision-synth
 	$(MAKE) revision-finish revision-views
+	$(MAKE) grade-views
 
 signoff-checks:
 	$(MAKE) check
@@ -374,17 +376,22 @@ signoff-checks:
 	$(MAKE) tapeout-checks
 	$(MAKE) revision-checks
 	$(MAKE) revision-masks
+	$(MAKE) grade-checks
 
 signoff: signoff-build
 	signoff run signoff/$(DESIGN)_1_3.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(REVISION_BUILD)/signoff.log 2>&1; \
-	  status=$$?; tail -40 $(REVISION_BUILD)/signoff.log; exit $$status
+	  echo $$? > $(REVISION_BUILD)/signoff.status; tail -40 $(REVISION_BUILD)/signoff.log
 	$(MAKE) revision-read-signoff
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff.log 2>&1; \
+	  echo $$? > $(GRADE_BUILD)/signoff.status; tail -40 $(GRADE_BUILD)/signoff.log
+	$(MAKE) grade-read-signoff
 	$(MAKE) signoff-checks
 	status=0; for run in $(SIGNOFF_RELEASES); do \
 	  name=$${run%%:*}; folder=$${run#*:}; \
 	  signoff run signoff/$$name.toml --only $(SIGNOFF_PARTIAL) -j $(SIGNOFF_THREADS) --out build/signoff_partial/$$name \
 	    > $$folder/signoff_partial.log 2>&1 || status=1; tail -12 $$folder/signoff_partial.log; \
 	done; exit $$status
+	test "$$(cat $(REVISION_BUILD)/signoff.status)" = 0 && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0
 
 signoff-all: signoff-build
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'name=$${1%%:*}; folder=$${1#*:}; \
@@ -394,6 +401,7 @@ signoff-all: signoff-build
 	  folder=$${run#*:}; tail -40 $$folder/signoff.log; test "$$(cat $$folder/signoff.status)" = 0 || status=1; \
 	done; exit $$status
 	$(MAKE) revision-read-signoff
+	$(MAKE) grade-read-signoff
 	$(MAKE) tapeout-read-signoff
 	$(MAKE) signoff-checks
 

@@ -904,6 +904,17 @@ sources.VSS = [
 start = "build/oneida_scl_1_3/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Bounds from the grade's trial, whose sign-off timing (slack, clocks, electrical) on the routed
+# layout with 1.3's RTL gave a clock skew of 0.381 ns and a clock slew of 64 ps; set before the
+# grade's first full run.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.40
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 70
+
 # the grade's hand-off views, made from the corner extractions by make grade-views and copied by
 # make grade-release-views
 [[rebuilt]]
