@@ -33,10 +33,10 @@ export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PORT_REGISTER_REACH LIMITS_FILE OUTLINE_REFERENCE UTILIZATION_CEILING PICTURE_RESOLUTION
 export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_REFERENCE REPAIR_MACRO_OUTPUTS RESET_TREE_SOURCE RESET_TREE_BUFFER RESET_TREE_LEAF MACRO_CLOCK_TOLERANCE
 export SLOT_LEAD_LEAST SLOT_LEAD_MOST SLOT_LEAD_HOLD KERNEL_LEAD_LEAST KERNEL_LEAD_MOST KERNEL_LEAD_HOLD
-export HOLD_MARGIN CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
+export HOLD_MARGIN ECO_SETUP_MARGIN ROUTED_STAGE CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
 .PHONY: all synth floorplan scan pdn global stitch place picture check check-def early ci ci-flow signoff run clean
-.PHONY: cts grt route finish views gds lef liberty route-picture congestion-picture ci-route
+.PHONY: cts grt route eco-timing finish views gds lef liberty route-picture congestion-picture ci-route
 all: place check picture
 
 $(LOGS) $(REPORTS):
@@ -93,9 +93,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl
 
 $(BUILD)/5_2_route.v $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
 
+# a build whose settings name the 5_3_eco stage repairs its last misses on the routed wires
+eco-timing: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/timing_eco.tcl
+	$(call layout,5_3_eco,flow/timing_eco.tcl)
+
+$(BUILD)/5_3_eco.v $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;
+
 # filler cells, final database, DEF, netlist and parasitics
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/$(ROUTED_STAGE).odb flow/finish.tcl
 	$(call layout,6_final,flow/finish.tcl)
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
@@ -268,14 +275,14 @@ $(SIGNOFF_WORK)/model_%.txt: $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CO
 # timing of each mode on the routed database, in sessions of their own
 $(REPORTS)/route_func_timing.txt: MODE_SDC = $(SDC_FUNC)
 $(REPORTS)/route_shift_timing.txt: MODE_SDC = $(SDC_SHIFT)
-$(REPORTS)/route_%_timing.txt: $(BUILD)/5_2_route.odb flow/mode_timing.tcl
-	MODE=$* MODE_DB=$(BUILD)/5_2_route.odb MODE_SPEF=$(BUILD)/5_2_route.spef MODE_SDC=$(MODE_SDC) \
+$(REPORTS)/route_%_timing.txt: $(BUILD)/$(ROUTED_STAGE).odb flow/mode_timing.tcl
+	MODE=$* MODE_DB=$(BUILD)/$(ROUTED_STAGE).odb MODE_SPEF=$(BUILD)/$(ROUTED_STAGE).spef MODE_SDC=$(MODE_SDC) \
 	  MODE_REPORT=$@ $(call layout,route_$*,flow/mode_timing.tcl)
 
 # placement through detailed routing, then the router, net and slack checks and equivalence
-ci-route: $(BUILD)/5_2_route.odb $(REPORTS)/route_func_timing.txt $(REPORTS)/route_shift_timing.txt
+ci-route: $(BUILD)/$(ROUTED_STAGE).odb $(REPORTS)/route_func_timing.txt $(REPORTS)/route_shift_timing.txt
 	tclsh flow/check_route.tcl $(CONFIGURATION) $(REPORTS) signoff/pending
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/5_2_route.v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/$(ROUTED_STAGE).v
 
 # pictures of the routed layout and of the global route's use of the tracks
 route-picture: $(REPORTS)/route.png
@@ -781,7 +788,7 @@ GRADE_REPORTS := $(GRADE_BUILD)/reports
 GRADE_FLOW    = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" CONFIGURATION=$(GRADE) \
   SDC_FUNC=flow/constraints/grade/func.sdc SDC_SHIFT=flow/constraints/grade/shift.sdc SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt
 
-.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-route grade-finish
+.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-finish
 grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $(ECO_PATCHES) $(REVISION_PATCHES) $(GRADE_PATCHES) $(shell find $(ECO_COPIED) -type f)
 	rm -rf $(GRADE_SRC)
@@ -809,7 +816,10 @@ grade-grt: grade-cts
 grade-route: grade-grt
 	$(MAKE) route $(GRADE_FLOW)
 
-grade-finish: grade-route
+grade-eco: grade-route
+	$(MAKE) eco-timing $(GRADE_FLOW)
+
+grade-finish: grade-eco
 	$(MAKE) finish $(GRADE_FLOW)
 
 # the failing endpoints of the grade by class, at a stage given as CLASS_STAGE (place, cts, grt
@@ -868,4 +878,4 @@ grade-ci: grade-src | $(LOGS)
 	$(MAKE) grade-synth
 	$(MAKE) ci-flow $(GRADE_FLOW)
 	$(MAKE) ci-route $(GRADE_FLOW)
-	$(MAKE) scancheck SCAN_NETLIST=$(GRADE_BUILD)/5_2_route.v SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt SCANCHECK=$(GRADE_BUILD)/scancheck
+	$(MAKE) scancheck SCAN_NETLIST=$(GRADE_BUILD)/5_3_eco.v SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt SCANCHECK=$(GRADE_BUILD)/scancheck

@@ -115,6 +115,11 @@ KERNEL_LEAD_HOLD := 1.70
 # hold margin after the tree, which the SRAMs' data and address inputs need
 HOLD_MARGIN  := 0.1
 
+# the routed stage that fill starts from: the detailed route, or a timing ECO on it (5_3_eco), which
+# repairs setup with this margin for sign-off's extraction
+ROUTED_STAGE := 5_2_route
+ECO_SETUP_MARGIN := 0.05
+
 # global route, capacity left out on each signal layer
 GRT_ADJUSTMENTS := Metal2:0.45 Metal3:0.25 Metal4:0.1 Metal5:0.05
 

@@ -4,10 +4,11 @@
 # SRAM clock lead: a read of 5.46 ns (line slots) or 5.62 ns (kernel tables) at the slow corner and
 # a capture setup of 0.325 ns leave 5.5555 - 0.185 ns too little, so each macro is clocked about
 # 0.75 ns ahead of its capture registers; the fast-corner hold bounds of 1.67 and 1.70 ns and the
-# input pins' setup bound it from above
+# input pins' setup bound it from above. The window takes the tree's nearest net: with the 01 patch
+# no net gave the luma kernel table a lead inside 0.65 to 0.85 ns (0.539 or 0.886 were nearest).
 MACRO_CLOCK_LEAD := 0.75
-MACRO_CLOCK_LEAD_MIN := 0.65
-MACRO_CLOCK_LEAD_MAX := 0.85
+MACRO_CLOCK_LEAD_MIN := 0.6
+MACRO_CLOCK_LEAD_MAX := 0.95
 
 # The trial's global route overflowed by one or two vertical tracks in the 112 um channel between
 # the middle macro pairs, where every route between the two halves of the die crosses the macro
@@ -36,3 +37,7 @@ UTILIZATION_CEILING := 0.584
 # had strung up to 40 buffers on it, and recovery at u_line_buffer's read data registers missed
 # by 0.014 ns at sign-off.
 RESET_TREE_SOURCE := u_reset_sync.u_bypass
+
+# the last setup misses are repaired on the routed database, whose routes move each run's worst
+# paths by up to 0.3 ns
+ROUTED_STAGE := 5_3_eco

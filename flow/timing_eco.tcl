@@ -1,0 +1,97 @@
+set ::clock_tree_built 1
+set stage_input $::env(BUILD)/5_2_route.odb
+source flow/load.tcl
+source flow/timing_report.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+proc route {} {
+  detailed_route -output_drc $::reports/route_drc.rpt -verbose 1 {*}$::env(DRT_TOOL_ARGS)
+}
+
+# pins of every net, with each pin's cell, master and place, to find the nets that the repair touched
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# the routed design's own extraction, as the route stage read it
+read_spef $::env(BUILD)/5_2_route.spef
+report_corners eco_before $reports/eco_before.txt
+set before [net_pins]
+
+# The last misses are repaired on the routed wires, with a margin for sign-off's slow extraction,
+# and only the nets whose pins changed or moved are routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+set after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+global_route -end_incremental
+puts "timing eco: $rerouted nets routed again"
+
+file delete $reports/route_drc.rpt
+route
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  route
+}
+check_antennas -report_file $reports/route_antennas.txt
+
+# router violations left, as the last iteration reports them
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc [open $reports/route_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} { incr violations }
+  }
+  close $drc
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set summary "route: $violations violations, [llength $unrouted] unrouted nets, [check_antennas] antenna violations"
+set report [open $reports/route_summary.txt w]
+puts $report $summary
+close $report
+puts $summary
+
+write_db $::env(BUILD)/5_3_eco.odb
+write_verilog $::env(BUILD)/5_3_eco.v
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/5_3_eco.spef
+read_spef $::env(BUILD)/5_3_eco.spef
+set_case_analysis 0 [get_ports scan_en]
+report_corners eco $reports/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+source flow/clock_report.tcl
+report_macro_clocks $reports/eco_macro_clocks.txt
+set outside [judge_macro_leads $reports/eco_macro_leads.txt]
+if {$outside} {
+  error "clock tree: $outside macro clocks outside their lead window, see $reports/eco_macro_leads.txt"
+}
