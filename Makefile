@@ -91,11 +91,17 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(call layout,5_2_route,flow/detail_route.tcl)
 
-$(BUILD)/5_2_route.v $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
+$(BUILD)/5_2_route.v $(BUILD)/5_2_route.spef $(BUILD)/5_2_route.def: $(BUILD)/5_2_route.odb ;
 
-# a build whose settings name the 5_3_eco stage repairs its last misses on the routed wires
+# A build whose settings name the 5_3_eco stage repairs its last misses on the routed wires, as
+# sign-off's slow corner extracts them.
 eco-timing: $(BUILD)/5_3_eco.odb
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/timing_eco.tcl
+$(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.def flow/extract_corner.tcl | $(LOGS)
+	RCX_DEF=$< RCX_CUT_RESISTANCE="$(RCX_CUT_RESISTANCE)" RCX_CAP_SCALE=$(RCX_CAP_slow) RCX_RES_SCALE=$(RCX_RES_slow) RCX_OUTPUT=$@ \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract_corner.tcl > $(LOGS)/extract_route_slow.log 2>&1 \
+	  || (tail -3 $(LOGS)/extract_route_slow.log; rm -f $@; exit 1)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef flow/timing_eco.tcl
 	$(call layout,5_3_eco,flow/timing_eco.tcl)
 
 $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;

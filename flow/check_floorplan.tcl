@@ -299,8 +299,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_cells} { incr scan_flops }
 }
 # repair may have put buffers or inverter pairs on the scan wires
+# A flip-flop that also drives a port, through its port buffer, goes on to the next scan input if it
+# has one; only a chain's last flip-flop ends at a port.
 proc next_flop {net} {
   set nets [list $net 0]
+  set port ""
   while {[llength $nets]} {
     set nets [lassign $nets net inverted]
     foreach iterm [$net getITerms] {
@@ -318,10 +321,12 @@ proc next_flop {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && !$inverted} { return $bterm }
+      if {[$bterm getIoType] eq "OUTPUT" && !$inverted && ($port eq "" || [string match scan_out* [$bterm getName]])} {
+        set port $bterm
+      }
     }
   }
-  return ""
+  return $port
 }
 # each chain's length as stitched, from the scan map that the stitching stage writes
 set scan_map [expr {[info exists ::env(SCAN_CHAIN_MAP)] ? $::env(SCAN_CHAIN_MAP) : "$::env(REPORTS)/scan_chains.txt"}]

@@ -50,6 +50,7 @@ puts $summary
 # the database and netlist go out before extraction, which drops the router's patches
 write_db $::env(BUILD)/5_2_route.odb
 write_verilog $::env(BUILD)/5_2_route.v
+write_def $::env(BUILD)/5_2_route.def
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -3,7 +3,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD)/6_final.def
+read_def [expr {[info exists ::env(RCX_DEF)] ? $::env(RCX_DEF) : "$::env(BUILD)/6_final.def"}]
 
 # sign-off's cut resistances, whatever the technology LEF gives
 foreach pair $::env(RCX_CUT_RESISTANCE) {

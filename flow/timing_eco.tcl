@@ -25,15 +25,19 @@ proc net_pins {} {
   return $pins
 }
 
-# the routed design's own extraction, as the route stage read it
-read_spef $::env(BUILD)/5_2_route.spef
+# Repair reads wires as sign-off extracts them at its slow corner (make's 5_2_route_slow.spef): the
+# kit's cut resistances, where the flow's database holds a tenth of them, and every capacitance
+# scaled up. On the flow's own extraction the grade read +0.070 ns where sign-off read -0.138 ns.
+read_spef $::env(BUILD)/5_2_route_slow.spef
 report_corners eco_before $reports/eco_before.txt
 set before [net_pins]
 
 # The last misses are repaired on the routed wires, with a margin for sign-off's slow extraction,
 # and only the nets whose pins changed or moved are routed again.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Buffers stay, since removing one at a port leaves the port without the buffer that sign-off wants
+# and joins it to a scan chain's net.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
