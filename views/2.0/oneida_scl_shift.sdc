@@ -4,7 +4,7 @@
 # late for -max delays, in ns. Set corner to one of slow, typ, fast before reading this file.
 set ::vclk_arrival {
   slow {2.017 2.229}
-  typ {1.298 1.435}
+  typ {1.298 1.434}
   fast {0.883 0.976}
 }
 if {![info exists ::corner] || ![dict exists $::vclk_arrival $::corner]} {
