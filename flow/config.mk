@@ -48,6 +48,8 @@ BAND_HEIGHT  := 0.38
 SIGNAL_LAYERS := Metal2-Metal5
 PIN_LAYER_HORIZONTAL := Metal3
 PIN_LAYER_VERTICAL := Metal2
+# the abstract whose signal pins a later grade takes as they are; empty places them anew
+PIN_REFERENCE :=
 
 # scan
 SCAN_MAP     := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2

@@ -282,6 +282,40 @@ set_io_pin_constraint -pin_names [get_ports {m_axis_* vtg_line_start err_*}] -re
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
   -exclude top:* -exclude bottom:*
 
+# A later grade takes every signal pin from the abstract of the release that it replaces, shape and
+# layer, so that it drops in where that release stood.
+if {$::env(PIN_REFERENCE) ne ""} {
+  set reference [open $::env(PIN_REFERENCE)]
+  set pin ""
+  set copied 0
+  foreach line [split [read $reference] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set use ""
+      set layer ""
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$pin ne "" && $use eq "SIGNAL" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      if {[$block findBTerm $pin] eq "NULL"} {
+        error "floorplan: $::env(PIN_REFERENCE) has a pin $pin that the design lacks"
+      }
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr copied
+      set pin ""
+    }
+  }
+  close $reference
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} { incr signals }
+  }
+  if {$copied != $signals} {
+    error "floorplan: $copied of $signals signal pins found in $::env(PIN_REFERENCE)"
+  }
+  puts "floorplan: $copied signal pins placed as in $::env(PIN_REFERENCE)"
+}
+
 # summary
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report $summary

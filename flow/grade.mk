@@ -41,3 +41,7 @@ RESET_TREE_SOURCE := u_reset_sync.u_bypass
 # the last setup misses are repaired on the routed database, whose routes move each run's worst
 # paths by up to 0.3 ns
 ROUTED_STAGE := 5_3_eco
+
+# 1.3's signal pins as they are, since the pin placer puts them by the netlist: the grade's own
+# placement moved 35 of them and changed the order of 21 on the east edge
+PIN_REFERENCE := views/1.3/oneida_scl.lef
