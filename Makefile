@@ -865,6 +865,20 @@ grade-read-signoff: grade-views
 	$(MAKE) read-signoff $(GRADE_FLOW) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SIGNOFF_UNJUDGED=vrst_n \
 	  -o $(GRADE_BUILD)/6_final.odb
 
+# each SRAM's worst read and input slack in sign-off's netlist and parasitics, for the run record
+.PHONY: grade-macro-slack
+grade-macro-slack:
+	for corner in slow fast; do \
+	  lib=$$(if [ $$corner = slow ]; then echo $(LIB_SLOW); else echo $(LIB_FAST); fi); \
+	  macros="$$(if [ $$corner = slow ]; then echo $(subst $(BUILD),$(GRADE_BUILD),$(MACRO_LIBS_SLOW)); else echo $(subst $(BUILD),$(GRADE_BUILD),$(MACRO_LIBS_FAST)); fi)"; \
+	  spef=$(GRADE_SIGNOFF_OUT)/parasitics/$$(basename $$lib .lib | sed 's/sg13g2_stdcell_//').spef; \
+	  READ_LIB=$$lib READ_MACRO_LIBS="$$macros" READ_NETLIST=$(GRADE_SIGNOFF_OUT)/layout/final.v READ_SPEF=$$spef \
+	    READ_SDC=flow/constraints/grade/func.sdc READ_REPORT=$(GRADE_REPORTS)/macro_slack_$$corner.txt \
+	    sta -no_init -exit flow/macro_slack.tcl > $(GRADE_LOGS)/macro_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(GRADE_LOGS)/macro_slack_$$corner.log; exit 1; }; \
+	  echo "== $$corner"; cat $(GRADE_REPORTS)/macro_slack_$$corner.txt; \
+	done
+
 # the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
 .PHONY: grade-check-def grade-checks grade-ci
 grade-check-def:
