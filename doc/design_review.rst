@@ -358,3 +358,108 @@ requirements, the project as released and the built 1.2 database.
        limit), which drives the wire.
      - ``electrical`` and ``slack`` of the 1.3 sign-off
      - passed (release 1.3 run, commit 9789bf2)
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0, the 180 MHz grade of the 1.3 function on 1.3's outline and pins, was
+reviewed against the requirements, the project as released and the routed 1.3 database timed at
+5.5555 ns. Status names the run or check that covers each item as far as it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - The route check's keys carry no configuration, and a listed key that no longer misses
+       fails, so a grade miss listed in ``signoff/pending`` would fail 1.0 to 1.3's checks, and
+       unlisted would fail the grade's.
+     - serious
+     - Keys start with the configuration (``oneida_scl_180_route_setup_func_slow``); the grade's
+       sign-off misses stand as ``oneida_scl_180:CHECK:ITEM`` rows in ``tb/pending``.
+     - ``flow/check_route.tcl`` on the grade with its miss listed and unlisted, and on 1.3 with
+       the grade's row listed
+     - passed (commit a1d4435)
+   * - SG-2
+     - The floorplan check wants 56.0% to 56.5% at synthesis, reads the 162 MHz limits by path,
+       and a 200 um port rule would fail 1.0 to 1.3.
+     - serious
+     - A grade mode: 1.3's die from ``views/1.3``, the core as set, utilization at synthesis under
+       a ceiling of 58.4%, the configuration's limits file, and every functional port register
+       within 200 um of its pins, with the fault ``port_register_moved``.
+     - ``make grade-check-def``; the fault seen failing it
+     - passed in the working build (commit a1d4435)
+   * - SG-3
+     - 196 of 614 failing endpoints had no fix, and on the pixel path more stages failed than the
+       latency bound's three spare cycles could take.
+     - serious
+     - Each class of the grade's own trial gets its fix: five RTL patches that keep 21 cycles, and
+       layout changes for the SRAM reads, the reset and the ports; no edge was needed.
+     - ``runs/grade.rst``; the bench's latency figure, 21 cycles
+     - passed in the working build
+   * - SG-4
+     - The lead formula gives 0.49 and 0.60 ns, but slot 3 at 0.44 ns and slot 1 behind repair
+       inverters on ``A_DOUT`` missed.
+     - serious
+     - A lead of 0.75 ns counted from the earliest capture register, window 0.6 to 0.95 ns;
+       ``A_DOUT`` nets kept from repair.
+     - sign-off timing at every SRAM pin, per macro in ``runs/grade.rst``
+     - passed in the working build's sign-off timing
+   * - SG-5
+     - The ready is already a flip-flop one beat ahead, and 26 cells feed its D pin; forming it a
+       cycle earlier would lower TREADY two beats early.
+     - serious
+     - Patch 01 registers the counter and slot predicates from their next values and keeps the
+       one-beat-ahead rule.
+     - the locked bench's stall, config, reset, errors and review runs; sign-off timing at the pin
+     - passed in the working build
+   * - SG-6
+     - The busy window, slot freeing and kernel-write release count from the latency.
+     - minor
+     - The grade's latency is 21 cycles, as 1.3's, so no edge moves.
+     - the locked bench, which models slot release from the measured latency
+     - passed
+   * - SG-7
+     - The locked bench bars a better test for a new mutant survivor.
+     - minor
+     - A test for a new survivor goes in a bench patch of the grade that only adds.
+     - sign-off ``mutants`` on the grade's RTL
+     - open until the grade's full run
+   * - SG-8
+     - The 1.2 and 1.3 views copy ``func.sdc``, and the design description states 6.1728 ns.
+     - minor
+     - ``flow/constraints/grade`` and ``grade/design.json`` of the grade's own.
+     - the rebuilt checks of 1.2 and 1.3
+     - passed in CI's partial checks
+   * - SG-9
+     - The locked die bar lets through a die 16,959 um2 larger than 1.3's.
+     - minor
+     - The grade's frozen table keeps ``outline`` from 1.3's filled DEF, with ports, pins and pin
+       order.
+     - sign-off ``frozen`` on the grade
+     - open until the grade's full run
+   * - SG-10
+     - Write data registered at each macro costs 640 flip-flops and misses ``A_DIN``'s hold.
+     - minor
+     - No write data register was added; the grade's trial showed no failing address or enable
+       path after the lead change, so no register was added there either.
+     - sign-off timing at the SRAM pins
+     - passed in the working build's sign-off timing
+   * - SG-11
+     - Two full sign-offs in series make ``make signoff`` about 160 minutes.
+     - minor
+     - Kept, run one after the other.
+     - the release run's duration
+     - open until the release run
+   * - SG-12
+     - Figures in the plan were off.
+     - minor
+     - Corrected in the plan.
+     - none needed
+     - closed

@@ -504,6 +504,67 @@ its pin on the east edge, so the pin drove 1.3 mm of wire and a repair buffer. A
 revision cannot move it. A new layout should hold input capture registers near their pins, as the
 capture strips already do for the video inputs.
 
+Release 2.0 grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs the base flow's stages on the 1.3 function with ``vclk`` at 5.5555 ns, in
+``build/oneida_scl_180`` with ``CONFIGURATION=oneida_scl_180``. The die, core, macro places,
+pins and pin order are 1.3's, so the grade drops into the SoC floorplan in place of 1.3, and
+everything inside is laid out anew. ``flow/grade.mk`` holds the settings that differ from the base
+flow's, which are left as they are so that 1.0 rebuilds unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Grade
+     - Base
+     - Reason
+   * - ``MACRO_CLOCK_LEAD`` (window)
+     - 0.75 ns (0.6 to 0.95)
+     - 0.5 ns (0.4 to 0.6)
+     - 5.46 ns (line slots) and 5.62 ns (kernel tables) of read at the slow corner and 0.325 ns
+       of capture setup against 5.37 ns
+   * - ``MACRO_CLOCK_REFERENCE``
+     - ``earliest``
+     - ``mean``
+     - the earliest capture register's read has the least time
+   * - ``REPAIR_MACRO_OUTPUTS``
+     - 0
+     - 1
+     - repair buffers on ``A_DOUT`` nets only lengthen the read
+   * - ``PORT_REGISTER_REACH``
+     - 200 um
+     - (free)
+     - 2.27 ns from register to output and 2.24 ns from the strobe to its first register
+   * - ``RESET_TREE_SOURCE``
+     - ``u_reset_sync.u_bypass``
+     - (repair)
+     - repair strung up to 40 buffers on the reset and recovery missed
+   * - ``GRT_ADJUSTMENTS``
+     - Metal2 0.25, Metal3 0.25, Metal4 0.05, Metal5 0.05
+     - 0.45, 0.25, 0.1, 0.05
+     - the vertical routes between the die's halves cross the middle macro row through its
+       112 um channels
+   * - ``ROUTED_STAGE``
+     - ``5_3_eco``
+     - ``5_2_route``
+     - a timing ECO on the routed database repairs the last misses on sign-off's slow extraction
+   * - ``LIMITS_FILE``, ``OUTLINE_REFERENCE``, ``UTILIZATION_CEILING``
+     - the grade's limits, ``views/1.3/oneida_scl.lef``, 0.584
+     - the 162 MHz limits, none, none
+     - the floorplan check's grade mode
+
+Each functional port's register (the one that drives an output, or that an input reaches through
+buffers and inverters) is placed in a box in front of its pins, 80 um deep and as long as the
+reach allows; pins of one side within 40 um of each other share a box. The reset tree splits the
+synchronized reset's loads at the median eight ways and puts a buffer at each group's centroid,
+down to groups of eight loads. The timing ECO (``flow/timing_eco.tcl``) reads the routed design
+with a SPEF made by OpenROAD from the routed DEF with sign-off's cut resistances and capacitance
+scaled by 1.12, repairs setup with a 0.05 ns margin and then hold, keeps every buffer, and routes
+again only the nets whose pins changed or moved. ``runs/grade.rst`` gives the runs behind each
+setting.
+
 Routing check
 ~~~~~~~~~~~~~
 
@@ -515,19 +576,21 @@ routes, and holds the result to these targets, each under a key of its own:
 
    * - Key
      - Target
-   * - ``route_drc``
+   * - ``CONFIGURATION_route_drc``
      - no violation left by the router
-   * - ``route_unrouted``
+   * - ``CONFIGURATION_route_unrouted``
      - no signal net without wire
-   * - ``route_antennas``
+   * - ``CONFIGURATION_route_antennas``
      - no antenna violation
-   * - ``route_setup_MODE_CORNER``
+   * - ``CONFIGURATION_route_setup_MODE_CORNER``
      - no negative setup slack, for ``func`` and ``shift`` at ``slow`` and ``fast``
-   * - ``route_hold_MODE_CORNER``
+   * - ``CONFIGURATION_route_hold_MODE_CORNER``
      - no negative hold slack, likewise
 
-A miss whose key stands at the start of a line of ``signoff/pending`` is reported as open and
-does not fail the check. A listed key that no longer misses fails it, so that the list is kept
+Each key starts with the sign-off configuration that the build belongs to (``oneida_scl``,
+``oneida_scl_eco``, ``oneida_scl_1_2``, ``oneida_scl_1_3`` or ``oneida_scl_180``), so that a miss
+listed for one release leaves the others' checks as they are. A miss whose key stands at the start
+of a line of ``signoff/pending`` is reported as open and does not fail the check. A listed key that no longer misses fails it, so that the list is kept
 current. The target then proves the routed netlist equal to the RTL (see the README in the
 tools folder).
 
@@ -539,6 +602,10 @@ The constraints stand in two files, one for each mode. The functional mode (``fu
 ``scan_mode`` held high. Both have 185 ps of setup and 50 ps of hold uncertainty and 5% derates,
 early and late, on cells and nets. Every port budget counts from the mean clock arrival at the
 registers (sign-off's ``at_mean_arrival``), which is the clock edge itself before the clock tree.
+
+The 180 MHz grade has constraints of its own in ``flow/constraints/grade``, which differ from
+these only in ``vclk``'s period of 5.5555 ns in ``func``, so that the views of 1.2 and 1.3, which
+copy ``func.sdc``, stay as they are.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -694,6 +761,16 @@ settings to the targets above. It fails on any of these:
 It also prints the utilization after placement and the number of cells legalized into channels,
 both without fill cells, so that a filled DEF reads as the placed one. ``CHECK_LOGS`` names the
 folder of its log, which the ECO and 1.2 checks set to their own build folders.
+
+For the 180 MHz grade (``UTILIZATION_CEILING`` set) the check holds the core to its set size
+and the die to the abstract of 1.3 (``OUTLINE_REFERENCE``) in place of the 56% window, reports the
+utilization at synthesis against the ceiling of 58.4%, reads the die area goal from the grade's
+limits file (``LIMITS_FILE``), and with ``PORT_REGISTER_REACH`` fails on a functional port
+register farther from its pin than the reach, measured from the register's centre to the pin's
+in x plus y. The fault ``port_register_moved`` (``tests/faults/move_port_register.tcl``) moves
+``err_input``'s register to the middle of the die, and the check then failed with it 1,676 um from
+its pin. A chain trace that meets both a scan input and a port behind a flip-flop takes the scan
+input, since a port register's scan path may run through a hold buffer beside its port buffer.
 
 With a spare map (``SPARE_MAP``, release 1.2) the check counts the map's flip-flops apart from the
 chained ones and also fails on a spare missing from the DEF, a spare whose name or master does not

@@ -87,7 +87,7 @@ in the build folder) and the clock arrivals from the report that each model's se
 Releases
 ~~~~~~~~
 
-Four releases are kept side by side. Release 1.2 is the database for tape-out, and release 1.3 is
+Five releases are kept side by side. Release 1.2 is the database for tape-out, and release 1.3 is
 its first metal-only revision, whose views go with the revised masks. Release 1.0 is the
 routed design of the frozen RTL; its LEF and models are ``views/oneida_scl.lef`` and
 ``views/oneida_scl_CORNER.lib``. Release 1.1 adds the ``OUTPUT_RANGE`` register
@@ -150,6 +150,31 @@ At every port with a budget, in both modes and at every corner, the 1.3 models g
 3.4 ps of the sign-off run of the 1.3 layout (``make revision-read-signoff``), ``vtg_line_start``
 included: its model reads 1.3 ps less setup and 1.8 ps less hold than sign-off at the slow corner.
 Only ``vrst_n`` stands outside the bound.
+
+Release 2.0 is the 180 MHz grade of 1.3: the same function, ports, pins, pin order and die, laid
+out anew and timed with ``vclk`` at 5.5555 ns; scan shift stays at 20 ns. It takes 1.3's place in
+the SoC floorplan without a change, and the top's clock, the DMA and the encoder must run at
+180 MHz with the same port budgets. The strobe-to-first-pixel latency stays 21 cycles (the
+specification's 180 MHz grade), so no edge of this document moves and the encoder's overlay keeps
+its alignment of 20 cycles from the sampled strobe. Its views are in ``views/2.0/``
+(``make grade-views``, with a SPEF for each corner in ``build/oneida_scl_180/handoff``), from the
+corner extractions as for 1.2. The grade's tree is its own, and so are its clock arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early mean (ns)
+     - Late mean (ns)
+   * - slow
+     - 2.017
+     - 2.229
+   * - typ
+     - 1.298
+     - 1.434
+   * - fast
+     - 0.883
+     - 0.976
 
 The rest of this section gives the figures of 1.0, whose models rest on nominal extraction.
 

@@ -456,7 +456,10 @@ data if the frame has closed, or if the row ``min(n + 2, SRC_HEIGHT - 1)`` is co
 strobe. Otherwise it is sent black and ``err_underrun`` pulses with its first pixel.
 
 The first pixel of a line leaves a fixed number of cycles after its strobe is seen, at most 24
-and the same for every line, ratio, crop and frame. Pixels follow one in each cycle.
+and the same for every line, ratio, crop and frame. Pixels follow one in each cycle. The 180 MHz
+grade (release 2.0) keeps the same number as 1.3, so every edge that this document counts from a
+strobe, the ignored strobe's ``err_strobe``, the freeing of slots and TREADY after a freed slot
+included, falls on the same cycle in both.
 
 Ordering
 --------

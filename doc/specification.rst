@@ -387,6 +387,40 @@ edge ``s + 20 + OUT_WIDTH`` or earlier is ignored. At edge ``s + 21 + OUT_WIDTH`
 frame being sent whose rows lie below row ``n - 1`` of the next line are freed, except the slot of
 its last complete row.
 
+180 MHz grade
+~~~~~~~~~~~~~
+
+Release 2.0 runs the same function with ``vclk`` at 5.5555 ns and keeps every edge of the table
+above, so its latency from strobe to first pixel is 21 cycles, as in 1.3, and the busy window,
+the freeing of slots and the release of held kernel writes fall on the same edges. Its RTL changes
+(``grade/rtl``) move work between existing registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.3
+     - 180 MHz grade
+   * - Input
+     - the one-beat-ahead ready formed from the row and beat counters in its cycle
+     - the counters' and slot's predicates registered from their next values; only the head
+       beat's bits choose in the ready's cycle
+   * - Structure tensor
+     - nine squares summed in stage 3, energy tested in stage 4
+     - squares of sites 0 to 7 added in pairs in stage 2, five rows summed in stage 3, energy
+       tested in stage 5 in place of its delay register
+   * - Kernel tables
+     - a pixel's read issued with the bandwidth register, taps into the multiply in the next
+       cycle
+     - the read issued one edge earlier with the bandwidth bits passing the address registers,
+       taps registered at the filters before the multiply
+   * - Vertical products
+     - ``product_s4`` as a 12 x 12 multiply
+     - three times each tap registered in stage 3, ``product_s4`` as four radix-4 rows
+   * - Interpolators
+     - the four-tap weighted sum in one stage, then three delay stages
+     - positive and negative partial sums, their difference in the first delay stage
+
 Clocking, reset and test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -250,3 +250,63 @@ lines, the cause and the fix.
      - 0
      - 2,869,895
      - ``release.rst``, ``revision.rst``
+   * - 1.3 routed database timed at 5.5555 ns (grade's constraints)
+     - a1d4435
+     - timing only
+     - -0.357
+     - -35.19
+     - (not judged)
+     - (routed)
+     - (as 1.3)
+     - 2,869,895
+     - ``grade.rst``
+   * - grade run 1: 1.3's RTL, base settings
+     - (settings before a1d4435)
+     - global route (4 gcells over)
+     - -0.300
+     - -58.90
+     - +0.070 fast
+     - 4
+     - (not run)
+     - 2,546,379 at synthesis
+     - ``grade.rst``
+   * - grade run 4: SRAM lead 0.75 ns, Metal2/Metal4 reserve
+     - (settings before a1d4435)
+     - detailed route
+     - -0.263
+     - -6.68
+     - (met)
+     - 0
+     - 0
+     - 2,546,379 at synthesis
+     - ``grade.rst``
+   * - grade run 5: earliest capture lead, read nets kept, port registers
+     - a1d4435
+     - detailed route; sign-off slack, clocks, electrical
+     - -0.180 (sign-off -0.041, recovery -0.014)
+     - -0.43
+     - +0.046 (sign-off)
+     - 0
+     - 0
+     - 2,546,379 at synthesis
+     - ``grade.rst``
+   * - grade run 7: all layout settings, 1.3's RTL
+     - b1bc134
+     - detailed route
+     - -0.360
+     - -3.47
+     - +0.070 fast
+     - 0
+     - 0
+     - 2,546,379 at synthesis
+     - ``grade.rst``
+   * - grade run 10: patches 01 to 05, timing ECO on sign-off's extraction
+     - eb07593
+     - timing ECO, fill; sign-off slack
+     - +0.110 (flow), +0.061 (sign-off)
+     - 0.000
+     - +0.100 fast (flow), +0.108 (sign-off)
+     - 0
+     - 0
+     - 2,875,602
+     - ``grade.rst``

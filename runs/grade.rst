@@ -1,0 +1,334 @@
+Release 2.0: the 180 MHz grade
+==============================
+
+Release 2.0 is the 1.3 function laid out anew with ``vclk`` at 5.5555 ns in ``func`` on 1.3's
+die, core, pins and pin order (``doc/floorplan.rst``, Release 2.0 grade). It is built by the base
+flow's stages in ``build/oneida_scl_180`` with the grade's constraints
+(``flow/constraints/grade``), its settings (``flow/grade.mk``) and five RTL patches
+(``grade/rtl``) applied after the 1.1 and 1.3 patches. Figures below are the flow's own timing at
+the slow corner with 5% OCV and 185 ps of setup uncertainty unless a line names sign-off. They
+were taken in the working build on the commits named; the sign-off figures of the release are in
+``runs/release.rst`` once its run is made.
+
+Starting point
+--------------
+
+The routed 1.3 database timed under the grade's constraints with the flow's extraction
+(``flow/timing_classes.tcl``, which groups failing endpoints by register) misses at 538 endpoints,
+-35.19 ns in all. The worst classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst (ns)
+     - Endpoints
+     - Worst path from
+   * - ``u_input.s_axis_tready``
+     - -0.357
+     - 1
+     - ``u_input.row[2]``
+   * - ``u_polyphase.u_chroma_filter.product_s4``
+     - -0.295
+     - 41
+     - ``chroma_patch_s3``
+   * - ``err_input`` (port)
+     - -0.253
+     - 1
+     - ``err_input`` register, 1.76 mm from its pin
+   * - ``u_polyphase.u_luma_filter.product_s6``
+     - -0.221
+     - 19
+     - the luma kernel table's capture registers
+   * - ``u_tensor.anti_sum_s3``, ``cross_sum_s3``, ``cross_product_s5``, ``energy_s4``
+     - -0.212 to -0.184
+     - 32
+     - the tensor's squares and sums
+   * - line slots' and kernel tables' read data
+     - -0.182 to -0.056
+     - 217
+     - the SRAMs' ``A_DOUT`` at a lead of about 0.5 ns
+   * - ``u_steering...u_interpolator.value``
+     - -0.179
+     - 45
+     - ``taps_s2``
+
+The plan's figures (-0.44 ns, 614 endpoints, -55 ns) come from sign-off's slow extraction, which
+reads these paths worse than the flow's.
+
+Trial and changes
+-----------------
+
+The trial synthesized the 1.3 sources at 5.5555 ns: 101,743 cells, 12,739 registers,
+2,546,379 um2 of cells, 56.53% of 1.3's core at synthesis. It was placed on 1.3's floorplan with
+scan flip-flops and clock gates, and taken through the tree and global route with each change
+below. Each line is one run of the grade's flow; the class report of each run named the next
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route WNS / endpoints
+     - Overflow
+     - Routed WNS / endpoints / TNS
+   * - 1
+     - 1.3's RTL and the base flow's settings (SRAM lead 0.5 ns from the mean capture clock)
+     - -0.300 / 445
+     - 4 gcells
+     - (not routed)
+   * - 2
+     - SRAM lead 0.75 ns: every read failed by 0.39 to 0.66 ns at run 1's tree
+     - -0.14 / 51
+     - 12 gcells
+     - (not routed)
+   * - 3
+     - wide channels capped at 50% density (taken back: worse timing, overflow moved to the
+       channel's mouths)
+     - -0.78 / 223
+     - 5 gcells
+     - (not routed)
+   * - 4
+     - Metal2 reserve 0.35 and Metal4 0.05 in place of 0.45 and 0.1
+     - -0.19 / 68
+     - none
+     - -0.263 / 91 / -6.68
+   * - 5
+     - lead counted from the earliest capture register, read data nets kept from repair, port
+       registers within 200 um of their pins, Metal2 0.30
+     - -0.07 / 18
+     - none
+     - -0.180 / 4 / -0.43
+   * - 6
+     - the synchronized reset's own tree, Metal2 0.25, patches 03 to 05
+     - +0.010 / 0
+     - none
+     - +0.060 / 0
+   * - 7
+     - the same settings on 1.3's RTL, no patch
+     - -0.02 / 1
+     - none
+     - -0.360 / 28 / -3.47
+   * - 8
+     - patches 02 to 05
+     - +0.050 / 0
+     - none
+     - -0.180 / 17 / -0.73
+   * - 9
+     - patch 01 as well, SRAM lead window 0.6 to 0.95 ns
+     - (met)
+     - none
+     - +0.020 / 0, and +0.070 after the timing ECO on the flow's extraction
+   * - 10
+     - the timing ECO on sign-off's slow extraction
+     - (met)
+     - none
+     - -0.170 / 9 on sign-off's extraction before the ECO, +0.110 on the flow's after it
+   * - 11
+     - 1.3's signal pins from ``views/1.3``'s abstract
+     - (met)
+     - none
+     - +0.010 / 0 on sign-off's extraction before the ECO, +0.020 on the flow's after it;
+       sign-off slack +0.016 ns setup and +0.138 ns hold, frozen 4 of 4
+
+Run 4 is the trial that the RTL changes were judged against (its class report:
+``u_tensor.bandwidth`` -0.263, ``u_input.s_axis_tready`` -0.231, ``u_tensor.energy_s4`` -0.216,
+``u_chroma_filter.product_s6`` -0.207, luma slot 4's read -0.167, luma slot 1's read -0.111,
+``u_tensor.cross_product_s5`` -0.069, ``anti_sum_s3`` -0.065, ``u_interpolator.value`` -0.060,
+``product_s4`` -0.058). Sign-off's slack, clocks and electrical checks on run 5's layout gave
+setup -0.041 ns (``u_tensor.anti_sum_s3``), recovery -0.014 ns (the reset into
+``u_line_buffer.u_luma_slot2.read_data[19]`` through 40 repair buffers), hold +0.046 ns, clock
+skew 0.381 ns and clock slew 64 ps; the goals on skew (0.40 ns) and slew (70 ps) were set from it
+and committed in 7b7feec, before the first full run.
+
+Run 6's commit message (b1bc134) calls it 1.3's RTL; the patches 03 to 05 had already been written
+into ``grade/rtl`` and were applied. Run 7 is the same layout on 1.3's RTL.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+* SRAM lead. Run 1's tree hung each macro 0.5 ns ahead of its capture registers' mean, and
+  every read path failed. The grade aims at 0.75 ns (``MACRO_CLOCK_LEAD``), counted from the
+  earliest capture register, since run 4 clocked luma slot 4's capture registers over 0.49 ns
+  and the earliest took the miss. The window is 0.6 to 0.95 ns: with patch 01 no tree net gave the
+  luma kernel table a lead between 0.65 and 0.85 ns.
+* Read data nets. Run 4 had rebuffers on 39 of luma slot 1's 64 ``A_DOUT`` nets. Every read data
+  net is kept from repair (``REPAIR_MACRO_OUTPUTS``), with its capture register in the strip
+  beside the pins.
+* Port registers. The placer put ``err_input``'s register 1.85 mm and ``err_strobe``'s 1.89 mm
+  from their pins. Each functional port's register is held in a box in front of its pins
+  (``PORT_REGISTER_REACH`` 200 um): 37 on the west side and 15 and 8 in two boxes on the east.
+  The farthest is ``s_axis_tready``'s, 165 um from its pin.
+* Reset tree. Repair had strung up to 40 buffers on the synchronized reset, and recovery at
+  ``u_line_buffer`` missed at sign-off. ``flow/reset_tree.tcl`` removes the repair's 520 buffers
+  and builds a tree of its own from the synchronizer's bypass multiplexer: 2,682 loads under 584
+  buffers in three levels, split at the median eight ways.
+* Global route. Every route between the halves of the die crosses the middle macro row through
+  the 112 um channels between the macro pairs, and the first routes overflowed there by one or
+  two vertical tracks. Metal2 keeps 0.25 of its tracks in reserve and Metal4 0.05 (0.45 and 0.1
+  in 1.0). A density cap on the channels (run 3) made timing worse and moved the overflow, and
+  was taken back.
+* Timing ECO. Each layout moves the worst paths by up to 0.3 ns, so the last misses are repaired
+  on the routed database (``flow/timing_eco.tcl``), on sign-off's slow extraction made by
+  OpenROAD from the routed DEF with the kit's cut resistances and capacitance x1.12. On the flow's
+  own extraction run 9 read +0.070 ns where sign-off read -0.138 ns at
+  ``u_window.chroma_column``. The ECO keeps every buffer, since removing one at a port would leave
+  the port without the buffer that sign-off wants. It routes again only the nets whose pins
+  changed or moved (4,335) and left 0 router violations.
+
+RTL changes
+~~~~~~~~~~~
+
+Each patch is for a class that failed in run 4, keeps the latency at 21 cycles, and passed the
+locked bench's twelve runs on its own and in the series.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Class, run 4
+     - Change
+   * - ``01-input-ready-predicates``
+     - ``s_axis_tready`` -0.231
+     - The row and beat counters' predicates, the padding and the slot's idle test are registered
+       from their next values, so only the final choice by the head beat's bits follows the port
+       registers. The last-row tests compare with the register itself, since the last row
+       settles in the same cycle in which it can first be asked about. The one-beat-ahead rule is
+       kept. 37 flip-flops; synthesis estimate -0.655 to -0.026 ns.
+   * - ``02-tensor-stage-balance``
+     - ``energy_s4`` -0.216, ``anti_sum_s3`` -0.065 (-0.183 in run 5)
+     - The energy test moves to stage 5, which was a delay register; the squares of sites 0 to 7
+       are added in pairs in stage 2, so stage 3 sums five rows. 121 registers fewer.
+   * - ``03-kernel-read-ahead``
+     - ``u_chroma_filter.product_s6`` -0.207
+     - The kernel tables are read a cycle earlier, the bandwidth bits bypassing the address
+       registers, and the taps are registered at the filters (``horizontal_s5``), so the wire from
+       the east side and the multiply no longer share a cycle.
+   * - ``04-interpolator-sum-padding``
+     - ``u_interpolator.value`` -0.060 (-0.179 in 1.3)
+     - The weighted sum is split into positive and negative partial sums, and their difference
+       takes the first of the steering unit's delay stages.
+   * - ``05-vertical-tap-triples``
+     - ``product_s4`` -0.058 (-0.295 in 1.3)
+     - Three times each vertical tap is registered in stage 3, which had room, and ``product_s4``
+       is four radix-4 rows chosen from 0, k, 2k and 3k.
+
+``u_tensor.bandwidth`` (-0.263 in run 4) was left: it waits in no delay register, and stages 1
+and 2 are both nearly full, so it can only be cut with a new cycle. It passed in every later run.
+``u_input.lines_span`` was also left: the last row becomes valid exactly when it is first read,
+so a stage there would change the function. The patched synthesis has 97,775 cells, 13,059
+registers and 55.98% utilization at synthesis, under the ceiling of 58.4%; the floorplan check
+reads 63.8% after placement.
+
+Latency
+-------
+
+No edge was added, so the latency stays 21 cycles and every edge of the specification's latency
+budget is that of 1.3 (``doc/specification.rst``). Inside the datapath the kernel tables' pixel
+reads are issued one edge earlier and the interpolator's difference takes the place of a delay
+register; the strobe-to-first-pixel count, the busy window, slot freeing and the release of held
+kernel writes are unchanged. The locked bench measured 21 cycles on every line in every run.
+
+SRAM lead
+---------
+
+From the flow's final timing of run 10 (``reports/final_macro_clocks.txt``; run 11's leads lie in the same window), in ns at the slow
+corner; the lead is the capture registers' clock less the macro's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Macro clock
+     - Earliest capture
+     - Lead to earliest
+     - Lead to mean
+   * - chroma slot 0
+     - 1.292
+     - 2.095
+     - 0.803
+     - 0.838
+   * - chroma slot 1
+     - 1.380
+     - 2.090
+     - 0.710
+     - 0.754
+   * - chroma slot 2
+     - 1.357
+     - 2.090
+     - 0.733
+     - 0.768
+   * - chroma slot 3
+     - 1.415
+     - 2.104
+     - 0.689
+     - 0.741
+   * - chroma slot 4
+     - 1.374
+     - 2.117
+     - 0.743
+     - 0.793
+   * - luma slot 0
+     - 1.201
+     - 2.018
+     - 0.817
+     - 0.926
+   * - luma slot 1
+     - 1.353
+     - 2.207
+     - 0.854
+     - 0.891
+   * - luma slot 2
+     - 1.370
+     - 2.185
+     - 0.815
+     - 0.829
+   * - luma slot 3
+     - 1.326
+     - 2.059
+     - 0.733
+     - 0.815
+   * - luma slot 4
+     - 1.339
+     - 2.094
+     - 0.755
+     - 0.778
+   * - chroma kernel table
+     - 1.357
+     - 2.095
+     - 0.738
+     - 0.774
+   * - luma kernel table
+     - 1.360
+     - 2.092
+     - 0.732
+     - 0.762
+
+Clock tree
+----------
+
+The tree is the base flow's, with the macros hung on it as above. The registers' clock arrivals
+spread over 0.331 ns (1.940 to 2.271 ns) in the flow's final timing; run 1's tree spread over
+0.630 ns with 256 registers of the window's first luma entry 0.45 ns late.
+
+What failed on the way
+----------------------
+
+* The class report's first version read every database with ideal clocks, so it showed the SRAM
+  reads failing on a built tree; it now marks the tree as built.
+* Global routing failed on one or two tracks in the middle channels in five runs. The first
+  grade CI run failed the floorplan check, because the calling make's scan map (1.0's) reached
+  the grade's sub-make; the grade now names its own.
+* The first timing ECO read the flow's own extraction and left -0.138 ns at sign-off. A
+  second attempt found the layout tool without ``adjust_rc``, so the slow extraction is made by
+  OpenROAD from the routed DEF.
+* The first full sign-off of the grade, on run 10's layout (commit eb07593), failed ``frozen``
+  after about nine minutes: the pin placer places pins by the netlist, and the grade's netlist had
+  moved 35 of 1.3's pins and reordered 21 on the east edge. The run was stopped, and the grade now
+  takes every signal pin, shape and layer, from ``views/1.3``'s abstract (``PIN_REFERENCE``). The
+  checks that had ended before it passed: lock, design, bench, size, placement, structure,
+  antenna, grid, equiv and sdc.
+* After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
+  the port register's scan path made the trace meet the port first. The trace now takes a scan
+  input before a port; the chain was whole.
