@@ -121,6 +121,8 @@ HOLD_MARGIN  := 0.1
 # repairs setup with this margin for sign-off's extraction
 ROUTED_STAGE := 5_2_route
 ECO_SETUP_MARGIN := 0.05
+# the buffer that the timing ECO puts at an input port left without one
+PORT_BUFFER := sg13g2_buf_4
 
 # global route, capacity left out on each signal layer
 GRT_ADJUSTMENTS := Metal2:0.45 Metal3:0.25 Metal4:0.1 Metal5:0.05

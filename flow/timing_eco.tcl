@@ -39,6 +39,24 @@ global_route -start_incremental
 # and joins it to a scan chain's net.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Every input port drives buffers and nothing else, as sign-off wants; earlier repair had put the
+# reset synchronizer's first stage straight on vrst_n beside its buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} { incr logic }
+  }
+  if {!$logic} continue
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name "port_buffer_$name" -net_name "port_$name"
+  puts "timing eco: [$bterm getName] drove $logic of its [llength $loads] loads without a buffer, now one port buffer"
+}
 detailed_placement
 check_placement -verbose
 set after [net_pins]
