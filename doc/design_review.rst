@@ -430,7 +430,8 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - minor
      - A test for a new survivor goes in a bench patch of the grade that only adds.
      - sign-off ``mutants`` on the grade's RTL
-     - open until the grade's full run
+     - passed in a full grade run stopped in the decks (commit f717ffb): no survivor in new
+       logic
    * - SG-8
      - The 1.2 and 1.3 views copy ``func.sdc``, and the design description states 6.1728 ns.
      - minor
@@ -443,7 +444,8 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - The grade's frozen table keeps ``outline`` from 1.3's filled DEF, with ports, pins and pin
        order.
      - sign-off ``frozen`` on the grade
-     - open until the grade's full run
+     - failed once (pins placed by the netlist), passed since the pins come from ``views/1.3``
+       (commit f717ffb)
    * - SG-10
      - Write data registered at each macro costs 640 flip-flops and misses ``A_DIN``'s hold.
      - minor

@@ -310,3 +310,23 @@ lines, the cause and the fix.
      - 0
      - 2,875,602
      - ``grade.rst``
+   * - grade, first full sign-off (stopped)
+     - eb07593
+     - sign-off (FAIL: frozen pins and pin order; later checks not reached)
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - 0
+     - (not reached)
+     - 2,875,602
+     - ``grade.rst``
+   * - grade run 11: 1.3's pins; second full sign-off (stopped)
+     - f717ffb
+     - sign-off (FAIL: electrical port_buffers at ``vrst_n``; decks not reached)
+     - +0.016 (sign-off)
+     - 0.000
+     - +0.138 (sign-off)
+     - 0
+     - (not reached)
+     - 2,871,833
+     - ``grade.rst``

@@ -329,6 +329,22 @@ What failed on the way
   takes every signal pin, shape and layer, from ``views/1.3``'s abstract (``PIN_REFERENCE``). The
   checks that had ended before it passed: lock, design, bench, size, placement, structure,
   antenna, grid, equiv and sdc.
+* The second full sign-off, on run 11's layout (commit f717ffb), failed ``electrical``: "1 ports
+  meet logic with no buffer or pad between: vrst_n". Repair had put the reset synchronizer's
+  first stage on the port's net beside its buffer. The timing ECO now gives an input port whose
+  net reaches anything but buffers, delay cells and antenna diodes a port buffer of its own
+  (``vrst_n`` and ``scan_mode`` in the grade). That run was stopped in the rule decks; every
+  check that had ended before passed, among them mutants (the survivors were 4, 6, 24 and 26 of
+  30 and 101 of 20 in control), gatesim (24 of 24), frozen (4 of 4), slack, clocks and power.
+* The third full sign-off, on the layout of b9a9e93 in the working build, gave SIGNOFF FAIL with 30
+  checks passed, DRC (0 markers, extra rules included), LVS, slack (+0.016 ns setup, +0.137 ns
+  hold), frozen, mutants, gatesim, IR drop (0.14%) and power (123.3 mW) among them. It failed
+  ``goals`` (clock skew 0.585 ns against 0.40 ns, where the trial's layout gave 0.381 ns; the
+  final tree was not read for the cause), ``coverage`` (the simulator's line-coverage build
+  crashed on a dead call behind an ``||`` in patch 01, rewritten in 44b2980 with a byte-identical
+  netlist but not yet rerun under sign-off) and ``record`` (no row before the release run). The
+  three stand in ``tb/pending``. Sign-off takes only one list of open items, so the empty
+  ``signoff/pending`` was removed.
 * After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
   the port register's scan path made the trace meet the port first. The trace now takes a scan
   input before a port; the chain was whole.
