@@ -33,10 +33,10 @@ export RAIL_WIDTH STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY CAPTURE_DEPTH PORT_REGISTER_REACH LIMITS_FILE OUTLINE_REFERENCE UTILIZATION_CEILING PICTURE_RESOLUTION
 export CTS_CLUSTER_SIZE CTS_NDR CLOCK_MAX_FANOUT CLOCK_LEAF_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX MACRO_CLOCK_SLEW MACRO_CLOCK_REFERENCE REPAIR_MACRO_OUTPUTS RESET_TREE_SOURCE RESET_TREE_BUFFER RESET_TREE_LEAF MACRO_CLOCK_TOLERANCE
 export SLOT_LEAD_LEAST SLOT_LEAD_MOST SLOT_LEAD_HOLD KERNEL_LEAD_LEAST KERNEL_LEAD_MOST KERNEL_LEAD_HOLD
-export HOLD_MARGIN ECO_SETUP_MARGIN PORT_BUFFER ROUTED_STAGE CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
+export HOLD_MARGIN ECO_SETUP_MARGIN PORT_BUFFER CLOCK_STAGE ROUTED_STAGE CTS_TOOL_ARGS GRT_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ROUNDS DRT_TOOL_ARGS RCX_RULES
 
 .PHONY: all synth floorplan scan pdn global stitch place picture check check-def early ci ci-flow signoff run clean
-.PHONY: cts grt route eco-timing finish views gds lef liberty route-picture congestion-picture ci-route
+.PHONY: cts spares grt route eco-timing finish views gds lef liberty route-picture congestion-picture ci-route
 all: place check picture
 
 $(LOGS) $(REPORTS):
@@ -81,9 +81,14 @@ cts: $(BUILD)/4_1_cts.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/clock_report.tcl flow/timing_report.tcl $(SDC_FUNC)
 	$(call layout,4_1_cts,flow/clock_tree.tcl)
 
+# spare cells after the tree, in a build whose settings name the 4_2_spares stage
+spares: $(BUILD)/4_2_spares.odb
+$(BUILD)/4_2_spares.odb: $(BUILD)/4_1_cts.odb flow/spares.tcl flow/spare_cells.tcl
+	$(call layout,4_2_spares,flow/spares.tcl)
+
 # global route on the signal layers, antennas, repair on the global routes
 grt: $(BUILD)/5_1_grt.odb
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/$(CLOCK_STAGE).odb flow/global_route.tcl
 	$(call layout,5_1_grt,flow/global_route.tcl)
 
 # detailed route, antennas, timing on extracted wires
@@ -543,13 +548,13 @@ $(TAPEOUT_BUILD)/start.def: $(ECO_BUILD)/5_2_route.odb flow/eco_start.tcl | $(TA
 
 # the stage to placement alone, for its figures
 tapeout-trial: LOGS := $(TAPEOUT_LOGS)
-tapeout-trial: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
+tapeout-trial: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl flow/spare_cells.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
 	$(TAPEOUT_STAGE) TAPEOUT_TRIAL=1 $(call layout,tapeout_trial,flow/tapeout_patch.tcl)
 	cat $(TAPEOUT_REPORTS)/tapeout_place.txt $(TAPEOUT_REPORTS)/tapeout_clock.txt $(TAPEOUT_REPORTS)/tapeout_place_bank_bits.txt
 
 tapeout-patch: $(TAPEOUT_BUILD)/tapeout_2_grt.odb
 $(TAPEOUT_BUILD)/tapeout_2_grt.odb: LOGS := $(TAPEOUT_LOGS)
-$(TAPEOUT_BUILD)/tapeout_2_grt.odb: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
+$(TAPEOUT_BUILD)/tapeout_2_grt.odb: $(ECO_BUILD)/5_2_route.odb flow/tapeout_patch.tcl flow/spare_cells.tcl | $(TAPEOUT_LOGS) $(TAPEOUT_REPORTS)
 	$(TAPEOUT_STAGE) $(call layout,tapeout_patch,flow/tapeout_patch.tcl)
 
 tapeout-route: $(TAPEOUT_BUILD)/5_2_route.odb
@@ -794,7 +799,7 @@ GRADE_REPORTS := $(GRADE_BUILD)/reports
 GRADE_FLOW    = BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" CONFIGURATION=$(GRADE) \
   SDC_FUNC=flow/constraints/grade/func.sdc SDC_SHIFT=flow/constraints/grade/shift.sdc SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt
 
-.PHONY: grade-src grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-finish
+.PHONY: grade-src grade-synth grade-place grade-cts grade-spares grade-grt grade-route grade-eco grade-finish
 grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $(ECO_PATCHES) $(REVISION_PATCHES) $(GRADE_PATCHES) $(shell find $(ECO_COPIED) -type f)
 	rm -rf $(GRADE_SRC)
@@ -816,7 +821,10 @@ grade-place: grade-synth
 grade-cts: grade-place
 	$(MAKE) cts $(GRADE_FLOW)
 
-grade-grt: grade-cts
+grade-spares: grade-cts
+	$(MAKE) spares $(GRADE_FLOW)
+
+grade-grt: grade-spares
 	$(MAKE) grt $(GRADE_FLOW)
 
 grade-route: grade-grt
@@ -882,7 +890,7 @@ grade-macro-slack:
 # the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
 .PHONY: grade-check-def grade-checks grade-ci
 grade-check-def:
-	$(MAKE) check-def $(GRADE_FLOW) CHECK_DEF=$(GRADE_BUILD)/6_final.def CHECK_LOGS=$(GRADE_LOGS)
+	$(MAKE) check-def $(GRADE_FLOW) CHECK_DEF=$(GRADE_BUILD)/6_final.def SPARE_MAP=$(GRADE_REPORTS)/spare_map.txt CHECK_LOGS=$(GRADE_LOGS)
 
 grade-checks: grade-finish
 	$(MAKE) grade-check-def

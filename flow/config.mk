@@ -117,6 +117,10 @@ KERNEL_LEAD_HOLD := 1.70
 # hold margin after the tree, which the SRAMs' data and address inputs need
 HOLD_MARGIN  := 0.1
 
+# the stage that global routing starts from: the clock tree, or spare cells placed after it
+# (4_2_spares)
+CLOCK_STAGE := 4_1_cts
+
 # the routed stage that fill starts from: the detailed route, or a timing ECO on it (5_3_eco), which
 # repairs setup with this margin for sign-off's extraction
 ROUTED_STAGE := 5_2_route

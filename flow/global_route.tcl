@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(BUILD)/4_1_cts.odb
+set stage_input $::env(BUILD)/$::env(CLOCK_STAGE).odb
 source flow/load.tcl
 source flow/timing_report.tcl
 

@@ -38,6 +38,10 @@ UTILIZATION_CEILING := 0.584
 # by 0.014 ns at sign-off.
 RESET_TREE_SOURCE := u_reset_sync.u_bypass
 
+# spare cells as in 1.2, a group about every 150 um each way, placed after the clock tree so that
+# global routing takes their tie nets and no later repair lands on their sites
+CLOCK_STAGE := 4_2_spares
+
 # the last setup misses are repaired on the routed database, whose routes move each run's worst
 # paths by up to 0.3 ns
 ROUTED_STAGE := 5_3_eco
