@@ -99,15 +99,30 @@ proc reference_arrival {registers} {
   return $earliest
 }
 
-# one buffer, or two in series where one alone leads too far, at the macro's clock pin
+# one buffer, or two in series where one alone leads too far, at the macro's clock pin. With
+# MACRO_CLOCK_TAP at driver a tap buffer (MACRO_CLOCK_TAP_BUFFER) comes first, beside the tree net's
+# driving cell, and drives the wire to them, so that the tree net takes one input pin more and no
+# long wire; on a net driven by the clock port it stands at the macro's pin with the others.
+proc hang_stages {depth} {
+  expr {$depth + ($::env(MACRO_CLOCK_TAP) eq "driver" ? 1 : 0)}
+}
+
 proc hang {macro net depth} {
   set name [$macro getName]
   set pin [[$macro findITerm A_CLK] getBBox]
   set input $net
-  for {set stage 0} {$stage < $depth} {incr stage} {
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "${name}_clock_buffer$stage"]
+  set tap [expr {$::env(MACRO_CLOCK_TAP) eq "driver"}]
+  set driver [net_driver $net]
+  for {set stage 0} {$stage < [hang_stages $depth]} {incr stage} {
+    set master [expr {$tap && $stage == 0 ? $::env(MACRO_CLOCK_TAP_BUFFER) : $::env(MACRO_CLOCK_BUFFER)}]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_clock_buffer$stage"]
     set output [odb::dbNet_create $::block "${name}_clock$stage"]
-    $buffer setLocation [$pin xMin] [$pin yMin]
+    if {$tap && $stage == 0 && $driver ne ""} {
+      lassign [[$driver getInst] getLocation] tap_x tap_y
+      $buffer setLocation $tap_x $tap_y
+    } else {
+      $buffer setLocation [$pin xMin] [$pin yMin]
+    }
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -125,7 +140,7 @@ proc unhang {macro net depth} {
   set clock [$macro findITerm A_CLK]
   $clock disconnect
   $clock connect $::parked
-  for {set stage [expr {$depth - 1}]} {$stage >= 0} {incr stage -1} {
+  for {set stage [expr {[hang_stages $depth] - 1}]} {$stage >= 0} {incr stage -1} {
     set buffer [[$net getFirstOutput] getInst]
     set input [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
@@ -193,7 +208,7 @@ foreach macro $macros {
   puts $hung [format "%-40s kept %s x%d" [$macro getName] [$best getName] $best_depth]
   set buffers {}
   set net $output
-  for {set stage 0} {$stage < $best_depth} {incr stage} {
+  for {set stage 0} {$stage < [hang_stages $best_depth]} {incr stage} {
     set buffer [[$net getFirstOutput] getInst]
     lappend buffers [get_cells [$buffer getName]] [get_nets [$net getName]]
     set net [[$buffer findITerm A] getNet]

@@ -87,6 +87,10 @@ CTS_CLUSTER_SIZE := 8
 CLOCK_MAX_FANOUT := 8
 CLOCK_LEAF_BUFFER := sg13g2_buf_2
 MACRO_CLOCK_BUFFER := sg13g2_buf_4
+# where a macro hangs on a tree net: straight from the net to its buffer at the macro's pin (pin), or
+# through a tap buffer beside the net's driver (driver)
+MACRO_CLOCK_TAP := pin
+MACRO_CLOCK_TAP_BUFFER := sg13g2_buf_16
 # The tree aims each macro clock 0.4 to 0.6 ns ahead of its capture registers' mean, inside the
 # window that each macro type allows.
 MACRO_CLOCK_LEAD := 0.5

@@ -22,6 +22,13 @@ GRT_ADJUSTMENTS := Metal2:0.25 Metal3:0.25 Metal4:0.05 Metal5:0.05
 MACRO_CLOCK_REFERENCE := earliest
 REPAIR_MACRO_OUTPUTS := 0
 
+# Each macro hangs on its tree net through a tap buffer beside the net's driver: hung straight from
+# the net, the wire to the macro's pin, up to 0.7 mm, loaded nets high in the tree
+# (clknet_3_2_0_vclk took those of chroma slots 0 and 4), and the 1,220 registers of the chroma
+# window's gates below them came 0.4 ns late, so that the registers' clocks spread over 0.585 ns at
+# sign-off's slow corner, against 0.307 ns that the tree builder's timer gave before the macros hung.
+MACRO_CLOCK_TAP := driver
+
 # functional port registers within 200 um of their pins, since the port budgets leave 2.27 ns from
 # register to output and 2.24 ns from the strobe to its first register; in 1.3 err_input lay
 # 1.76 mm and line_start 2.3 mm from their pins
