@@ -887,6 +887,13 @@ grade-macro-slack:
 	  echo "== $$corner"; cat $(GRADE_REPORTS)/macro_slack_$$corner.txt; \
 	done
 
+# the grade's routed layout and its spare groups, for the run record
+.PHONY: grade-picture
+grade-picture: grade-finish
+	$(MAKE) route-picture $(GRADE_FLOW)
+	python3 flow/spare_picture.py --def $(GRADE_BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --map $(GRADE_REPORTS)/spare_map.txt --out $(GRADE_REPORTS)/spares.png
+
 # the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
 .PHONY: grade-check-def grade-checks grade-ci
 grade-check-def:
