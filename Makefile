@@ -106,8 +106,12 @@ $(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.def flow/extract_corner.tcl | $
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract_corner.tcl > $(LOGS)/extract_route_slow.log 2>&1 \
 	  || (tail -3 $(LOGS)/extract_route_slow.log; rm -f $@; exit 1)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef flow/timing_eco.tcl
-	$(call layout,5_3_eco,flow/timing_eco.tcl)
+# nets that the slow extraction leaves in pieces, which the ECO routes again
+$(REPORTS)/route_opens.txt: $(BUILD)/5_2_route_slow.spef flow/spef_opens.py | $(REPORTS)
+	python3 flow/spef_opens.py --spef $< --list $@
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(REPORTS)/route_opens.txt flow/timing_eco.tcl
+	ROUTE_OPENS=$(REPORTS)/route_opens.txt $(call layout,5_3_eco,flow/timing_eco.tcl)
 
 $(BUILD)/5_3_eco.v $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;
 
@@ -894,13 +898,16 @@ grade-picture: grade-finish
 	python3 flow/spare_picture.py --def $(GRADE_BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --map $(GRADE_REPORTS)/spare_map.txt --out $(GRADE_REPORTS)/spares.png
 
-# the project's own checks on the grade: floorplan with the port rule, four-state reset, scan shift
+# the project's own checks on the grade: floorplan with the port rule, no net in pieces in the
+# hand-off SPEFs, four-state reset, scan shift
 .PHONY: grade-check-def grade-checks grade-ci
 grade-check-def:
 	$(MAKE) check-def $(GRADE_FLOW) CHECK_DEF=$(GRADE_BUILD)/6_final.def SPARE_MAP=$(GRADE_REPORTS)/spare_map.txt CHECK_LOGS=$(GRADE_LOGS)
 
-grade-checks: grade-finish
+grade-checks: grade-views
 	$(MAKE) grade-check-def
+	for corner in $(VIEW_CORNERS); do \
+	  python3 flow/spef_opens.py --spef $(GRADE_BUILD)/handoff/$(DESIGN)_$$corner.spef --fail || exit 1; done
 	$(MAKE) xcheck RTL_FILES="$(GRADE_RTL)" XCHECK=$(GRADE_BUILD)/xcheck
 	$(MAKE) scancheck SCAN_NETLIST=$(GRADE_BUILD)/6_final.v SCAN_CHAIN_MAP=$(GRADE_REPORTS)/scan_chains.txt SCANCHECK=$(GRADE_BUILD)/scancheck
 

@@ -60,11 +60,26 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 check_placement -verbose
 set after [net_pins]
+
+# Nets that OpenROAD's extraction of the routed DEF leaves in pieces (make's route_opens.txt) are
+# routed again as well: there a wire path of the DEF starts at a point that no earlier path of the
+# net has reached, and sign-off's parasitics check failed on the grade's spare_2_1_tie2.
+set opens {}
+set file [open $::env(ROUTE_OPENS)]
+foreach line [split [read $file] \n] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[$block findNet $name] eq "NULL"} { error "timing eco: $name of $::env(ROUTE_OPENS) is no net" }
+  lappend opens $name
+}
+close $file
+puts "timing eco: [llength $opens] nets in pieces in the slow extraction, routed again: [join $opens]"
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && $name ni $opens} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr rerouted
