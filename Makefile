@@ -415,6 +415,21 @@ signoff: signoff-build
 	done; exit $$status
 	test "$$(cat $(REVISION_BUILD)/signoff.status)" = 0 && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0
 
+# the same without the full run of 1.3: every release built, the grade signed off in full and read
+# back, the project's checks on every release and the partial runs of 1.0 to 1.2
+.PHONY: signoff-grade
+signoff-grade: signoff-build
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(GRADE_BUILD)/signoff.log 2>&1; \
+	  echo $$? > $(GRADE_BUILD)/signoff.status; tail -40 $(GRADE_BUILD)/signoff.log
+	$(MAKE) grade-read-signoff
+	$(MAKE) signoff-checks
+	status=0; for run in $(SIGNOFF_RELEASES); do \
+	  name=$${run%%:*}; folder=$${run#*:}; \
+	  signoff run signoff/$$name.toml --only $(SIGNOFF_PARTIAL) -j $(SIGNOFF_THREADS) --out build/signoff_partial/$$name \
+	    > $$folder/signoff_partial.log 2>&1 || status=1; tail -12 $$folder/signoff_partial.log; \
+	done; exit $$status
+	test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0
+
 signoff-all: signoff-build
 	printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c 'name=$${1%%:*}; folder=$${1#*:}; \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$folder/signoff.log 2>&1; \
