@@ -165,8 +165,10 @@ RCX_RES_fast := 1.0
 SPARE_PITCH     := 150
 SPARE_CLEARANCE := 10
 
-# release 1.2's clock input buffer, beside the vclk pin, of the size of the tree's root
+# release 1.2's clock input buffer, beside the vclk pin, of the size of the tree's root; a release
+# laid out anew puts it in its spare stage with CLOCK_INPUT_BUFFERED at 1
 CLOCK_INPUT_BUFFER := sg13g2_buf_16
+CLOCK_INPUT_BUFFERED := 0
 
 # the 180 MHz grade's own settings
 ifeq ($(CONFIGURATION),oneida_scl_180)

@@ -49,6 +49,11 @@ RESET_TREE_SOURCE := u_reset_sync.u_bypass
 # global routing takes their tie nets and no later repair lands on their sites
 CLOCK_STAGE := 4_2_spares
 
+# 1.2's clock input buffer beside the vclk pin, put in the spare stage: without it the grade's
+# models read every budgeted port 16 to 20 ps off sign-off at the slow corner (against the bound
+# of 15 ps), since a timing model lumps the wire from the pin to the tree's root at the pin
+CLOCK_INPUT_BUFFERED := 1
+
 # the last setup misses are repaired on the routed database, whose routes move each run's worst
 # paths by up to 0.3 ns
 ROUTED_STAGE := 5_3_eco

@@ -3,9 +3,9 @@
 # Port budgets count from the mean arrival of vclk at the block's registers, early for -min and
 # late for -max delays, in ns. Set corner to one of slow, typ, fast before reading this file.
 set ::vclk_arrival {
-  slow {2.088 2.307}
-  typ {1.318 1.456}
-  fast {0.873 0.965}
+  slow {2.130 2.354}
+  typ {1.347 1.489}
+  fast {0.897 0.992}
 }
 if {![info exists ::corner] || ![dict exists $::vclk_arrival $::corner]} {
   error "set corner to one of slow, typ, fast before reading the constraints"
