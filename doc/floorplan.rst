@@ -533,6 +533,12 @@ flow's, which are left as they are so that 1.0 rebuilds unchanged:
      - 0
      - 1
      - repair buffers on ``A_DOUT`` nets only lengthen the read
+   * - ``MACRO_CLOCK_TAP``
+     - ``driver``
+     - ``pin``
+     - a tap buffer (``sg13g2_buf_16``) beside the tree net's driver drives the wire to the
+       macro; hung straight on nets high in the tree, those wires made 1,220 registers 0.4 ns
+       late and the clock skew 0.585 ns
    * - ``PORT_REGISTER_REACH``
      - 200 um
      - (free)
@@ -546,6 +552,16 @@ flow's, which are left as they are so that 1.0 rebuilds unchanged:
      - 0.45, 0.25, 0.1, 0.05
      - the vertical routes between the die's halves cross the middle macro row through its
        112 um channels
+   * - ``CLOCK_STAGE``
+     - ``4_2_spares``
+     - ``4_1_cts``
+     - 1.2's spare groups (``flow/spare_cells.tcl``), placed after the tree with every other
+       cell locked, and routed with the rest
+   * - ``CLOCK_INPUT_BUFFERED``
+     - 1
+     - 0
+     - 1.2's clock input buffer beside the ``vclk`` pin, put in the spare stage; without it the
+       models read the ports 16 to 20 ps off sign-off at the slow corner
    * - ``ROUTED_STAGE``
      - ``5_3_eco``
      - ``5_2_route``
@@ -590,7 +606,8 @@ routes, and holds the result to these targets, each under a key of its own:
 Each key starts with the sign-off configuration that the build belongs to (``oneida_scl``,
 ``oneida_scl_eco``, ``oneida_scl_1_2``, ``oneida_scl_1_3`` or ``oneida_scl_180``), so that a miss
 listed for one release leaves the others' checks as they are. A miss whose key stands at the start
-of a line of ``signoff/pending`` is reported as open and does not fail the check. A listed key that no longer misses fails it, so that the list is kept
+of a line of ``signoff/pending`` is reported as open and does not fail the check; the project keeps
+no such file at present, so every miss fails. A listed key that no longer misses fails it, so that the list is kept
 current. The target then proves the routed netlist equal to the RTL (see the README in the
 tools folder).
 

@@ -158,7 +158,10 @@ the SoC floorplan without a change, and the top's clock, the DMA and the encoder
 specification's 180 MHz grade), so no edge of this document moves and the encoder's overlay keeps
 its alignment of 20 cycles from the sampled strobe. Its views are in ``views/2.0/``
 (``make grade-views``, with a SPEF for each corner in ``build/oneida_scl_180/handoff``), from the
-corner extractions as for 1.2. The grade's tree is its own, and so are its clock arrivals:
+corner extractions as for 1.2. Like 1.2 it carries 144 groups of spare cells for a later
+metal-only change, with their map in ``build/oneida_scl_180/reports/spare_map.txt``
+(``runs/grade.rst``). The grade's tree is its own, and so are its clock arrivals, from the
+hand-off constraints in ``views/2.0``:
 
 .. list-table::
    :header-rows: 1
@@ -167,14 +170,21 @@ corner extractions as for 1.2. The grade's tree is its own, and so are its clock
      - Early mean (ns)
      - Late mean (ns)
    * - slow
-     - 2.017
-     - 2.229
+     - 2.130
+     - 2.354
    * - typ
-     - 1.298
-     - 1.434
+     - 1.347
+     - 1.489
    * - fast
-     - 0.883
-     - 0.976
+     - 0.897
+     - 0.992
+
+As in 1.2, a clock input buffer (``sg13g2_buf_16``) beside the ``vclk`` pin drives the wire to the
+tree's root, so the pin carries one small input. Without it the grade's models read every budgeted
+port 16 to 20 ps over sign-off at the slow corner. With it they read within 2.6 ps at every mode
+and corner, ``vtg_line_start`` included, against a sign-off run of slack, clocks, electrical and
+parasitics on the same layout (``runs/release.rst``). That layout's full sign-off run is still to
+be made.
 
 The rest of this section gives the figures of 1.0, whose models rest on nominal extraction.
 

@@ -330,3 +330,53 @@ lines, the cause and the fix.
      - (not reached)
      - 2,871,833
      - ``grade.rst``
+   * - grade, third full sign-off (layout of b9a9e93)
+     - 44b2980
+     - sign-off (FAIL: goals clock skew 0.585 ns, coverage, record; 30 passed)
+     - +0.016 (sign-off)
+     - 0.000
+     - +0.137 (sign-off)
+     - 0
+     - 0
+     - 2,871,833
+     - ``grade.rst``
+   * - grade run 12: macro clock taps, spare cells
+     - 178f22b
+     - sign-off slack, clocks, electrical (PASS)
+     - +0.036 (sign-off)
+     - 0.000
+     - +0.129 (sign-off)
+     - 0
+     - 0 (router)
+     - 2,891,654
+     - ``grade.rst``
+   * - release 2.0, first run, clean clone (1.3 in full, then the grade)
+     - 128ff45
+     - sign-off (1.3 PASS; grade FAIL: parasitics on ``spare_2_1_tie2``, stopped in the decks)
+     - +0.179 (1.3)
+     - 0.000
+     - +0.051 (1.3)
+     - 0
+     - 0 (1.3)
+     - 2,869,895 (1.3)
+     - ``release.rst``
+   * - release 2.0, second run, clean clone, recorded (``make signoff-grade``)
+     - 5d0da3c
+     - sign-off (PASS); view read-back FAIL, 16 to 20 ps over at slow
+     - +0.036
+     - 0.000
+     - +0.356 / +0.129
+     - 0
+     - 0
+     - 2,891,654
+     - ``release.rst``, ``grade.rst``
+   * - grade run 13: clock input buffer
+     - b3da43b
+     - sign-off slack, clocks, electrical, parasitics (PASS); views within 2.6 ps
+     - +0.052 (sign-off)
+     - 0.000
+     - +0.355 / +0.128 (sign-off)
+     - 0
+     - 0 (router)
+     - (not read)
+     - ``grade.rst``

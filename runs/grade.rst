@@ -131,6 +131,21 @@ change.
      - none
      - +0.010 / 0 on sign-off's extraction before the ECO, +0.020 on the flow's after it;
        sign-off slack +0.016 ns setup and +0.138 ns hold, frozen 4 of 4
+   * - 12
+     - each macro hung on the tree through a tap buffer beside the tree net's driver; spare cells
+       after the tree (commits f6c82df and 178f22b)
+     - +0.090 / 0
+     - none
+     - -0.250 / 24 / -1.22 on the flow's extraction and -0.530 / 69 / -8.24 on sign-off's before
+       the ECO, +0.060 on the flow's after it; sign-off slack +0.036 ns setup and +0.129 ns hold,
+       clock skew 0.298 ns (with the ECO's reroute of nets in pieces, commit 55575fb: the release
+       run's layout, SIGNOFF PASS)
+   * - 13
+     - 1.2's clock input buffer beside the ``vclk`` pin (commit b3da43b)
+     - (met)
+     - none
+     - +0.050 on the flow's extraction after the ECO; sign-off slack +0.052 ns setup and
+       +0.128 ns hold, clock skew 0.266 ns, port skew 0.099 ns (partial run); views within 2.6 ps
 
 Run 4 is the trial that the RTL changes were judged against (its class report:
 ``u_tensor.bandwidth`` -0.263, ``u_input.s_axis_tready`` -0.231, ``u_tensor.energy_s4`` -0.216,
@@ -175,7 +190,31 @@ Layout changes
   own extraction run 9 read +0.070 ns where sign-off read -0.138 ns at
   ``u_window.chroma_column``. The ECO keeps every buffer, since removing one at a port would leave
   the port without the buffer that sign-off wants. It routes again only the nets whose pins
-  changed or moved (4,335) and left 0 router violations.
+  changed or moved (4,335 in run 11, 2,591 in run 12) and left 0 router violations. It also routes
+  again every net that the slow extraction leaves in pieces (``flow/spef_opens.py`` on the routed
+  DEF's extraction, ``reports/route_opens.txt``), one net in run 12, as below.
+* Macro clock taps. Each macro was hung on its tree net by a buffer at the macro's clock pin, so
+  the tree net drove the wire to the macro, up to 0.7 mm. On nets high in the tree that load made
+  every register below them late: in run 11, ``clknet_3_2_0_vclk`` carried the wires of chroma
+  slots 0 and 4, and the 1,220 registers behind the chroma window's four clock gates came about
+  0.4 ns after the rest. Sign-off's clock skew (the spread of the registers' clock arrivals at the
+  slow corner) read 0.585 ns, where the tree builder's own timer had given 0.307 ns before the
+  macros were hung. A tap buffer (``MACRO_CLOCK_TAP``, ``sg13g2_buf_16``) now stands beside the
+  tree net's driver and drives the wire, so the tree net takes one input pin more. The
+  registers' spread after the tree fell from 0.507 to 0.164 ns. The buffer at the macro's pin
+  stays, and the lead is still chosen per macro from the tree's nets.
+* Spare cells. As in 1.2, a group of 16 cells (two NAND2, two NOR2, two inverters, a MUX2, an
+  A21OI, an O21AI, an XOR2, a clock leaf of the tree's most common leaf kind, a scan flip-flop and
+  four tie cells) stands on each point of a 150 um grid that is clear of the macros, their halos,
+  the channel keep-outs, the capture strips and the port-register boxes. The code is 1.2's, now in
+  ``flow/spare_cells.tcl``. In the grade it runs as the stage ``4_2_spares``, after the tree and
+  before global routing, with every other cell locked: 144 groups, 2,304 cells and 28,479 um2,
+  with no other cell moved. The spare map is ``reports/spare_map.txt``, and the floorplan check
+  reads it: 3,888 of 3,888 spare inputs are tied within their groups, no spare output drives a
+  load, and the 144 spare flip-flops are on no chain. 1.2's stage rebuilt from the shared file
+  gave byte-identical databases and the same spare map.
+
+.. image:: spares_2_0.png
 
 RTL changes
 ~~~~~~~~~~~
@@ -233,7 +272,7 @@ kernel writes are unchanged. The locked bench measured 21 cycles on every line i
 SRAM lead
 ---------
 
-From the flow's final timing of run 10 (``reports/final_macro_clocks.txt``; run 11's leads lie in the same window), in ns at the slow
+From the flow's final timing of run 12, the release run's layout (``reports/final_macro_clocks.txt``), in ns at the slow
 corner; the lead is the capture registers' clock less the macro's:
 
 .. list-table::
@@ -245,72 +284,85 @@ corner; the lead is the capture registers' clock less the macro's:
      - Lead to earliest
      - Lead to mean
    * - chroma slot 0
-     - 1.292
-     - 2.095
-     - 0.803
-     - 0.838
+     - 0.935
+     - 2.139
+     - 1.204
+     - 1.239
    * - chroma slot 1
-     - 1.380
-     - 2.090
-     - 0.710
-     - 0.754
+     - 1.046
+     - 2.176
+     - 1.130
+     - 1.164
    * - chroma slot 2
-     - 1.357
-     - 2.090
-     - 0.733
-     - 0.768
+     - 1.171
+     - 2.149
+     - 0.978
+     - 1.034
    * - chroma slot 3
-     - 1.415
-     - 2.104
-     - 0.689
-     - 0.741
+     - 1.218
+     - 2.154
+     - 0.936
+     - 0.970
    * - chroma slot 4
-     - 1.374
-     - 2.117
-     - 0.743
-     - 0.793
+     - 1.460
+     - 2.162
+     - 0.702
+     - 0.758
    * - luma slot 0
-     - 1.201
-     - 2.018
-     - 0.817
-     - 0.926
+     - 0.934
+     - 2.137
+     - 1.203
+     - 1.211
    * - luma slot 1
-     - 1.353
-     - 2.207
-     - 0.854
-     - 0.891
+     - 1.325
+     - 2.118
+     - 0.793
+     - 0.850
    * - luma slot 2
-     - 1.370
-     - 2.185
-     - 0.815
-     - 0.829
+     - 1.178
+     - 2.114
+     - 0.936
+     - 1.001
    * - luma slot 3
-     - 1.326
-     - 2.059
-     - 0.733
-     - 0.815
+     - 1.429
+     - 2.173
+     - 0.744
+     - 0.795
    * - luma slot 4
-     - 1.339
-     - 2.094
-     - 0.755
-     - 0.778
+     - 1.401
+     - 2.114
+     - 0.713
+     - 0.779
    * - chroma kernel table
-     - 1.357
-     - 2.095
-     - 0.738
-     - 0.774
+     - 1.424
+     - 2.187
+     - 0.763
+     - 0.780
    * - luma kernel table
-     - 1.360
-     - 2.092
-     - 0.732
-     - 0.762
+     - 1.478
+     - 2.214
+     - 0.736
+     - 0.766
+
+The tree stage chooses each macro's net by the placement estimate, inside the window of 0.6 to
+0.95 ns. After routing, five leads lie above that window, up to 1.204 ns (chroma slot 0),
+because the estimate reads the tap buffer's long wire slower than its route. The bounds that
+matter are the macro's read, input and hold paths. The flow's lead report
+(``reports/final_macro_leads.txt``) finds every macro inside them: the tightest is chroma slot 0's
+input side, 1.316 against a bound of 1.330 ns. Sign-off's slack check times every macro pin.
 
 Clock tree
 ----------
 
-The tree is the base flow's, with the macros hung on it as above. The registers' clock arrivals
-spread over 0.331 ns (1.940 to 2.271 ns) in the flow's final timing; run 1's tree spread over
-0.630 ns with 256 registers of the window's first luma entry 0.45 ns late.
+The tree is the base flow's, built by the layout tool's tree builder with a skew limit of 0.15 ns
+and clusters of eight. It has 2,101 buffers in 10 to 12 levels for 13,059 sinks, and the
+builder reports 2.010 to 2.111 ns of latency at the slow corner. The macros are then hung on it
+through their tap buffers, as above. In run 12 the registers' clock arrivals spread over
+0.164 ns after the tree and 0.279 ns (2.044 to 2.322 ns) in the flow's final timing, against
+0.507 and 0.548 ns in run 11. Sign-off's clock check on run 12's layout read a skew of
+0.298 ns (2.067 to 2.364 ns at the slow corner, under the goal of 0.40 ns), port skew 0.109 ns
+(0.384 in run 11) and a clock slew of 55.6 ps. Run 1's tree spread over 0.630 ns, with 256
+registers of the window's first luma entry 0.45 ns late.
 
 What failed on the way
 ----------------------
@@ -339,12 +391,39 @@ What failed on the way
 * The third full sign-off, on the layout of b9a9e93 in the working build, gave SIGNOFF FAIL with 30
   checks passed, DRC (0 markers, extra rules included), LVS, slack (+0.016 ns setup, +0.137 ns
   hold), frozen, mutants, gatesim, IR drop (0.14%) and power (123.3 mW) among them. It failed
-  ``goals`` (clock skew 0.585 ns against 0.40 ns, where the trial's layout gave 0.381 ns; the
-  final tree was not read for the cause), ``coverage`` (the simulator's line-coverage build
+  ``goals`` (clock skew 0.585 ns against 0.40 ns, where the trial's layout gave 0.381 ns), ``coverage`` (the simulator's line-coverage build
   crashed on a dead call behind an ``||`` in patch 01, rewritten in 44b2980 with a byte-identical
   netlist but not yet rerun under sign-off) and ``record`` (no row before the release run). The
   three stand in ``tb/pending``. Sign-off takes only one list of open items, so the empty
   ``signoff/pending`` was removed.
+* The cause of the third run's clock skew was read from sign-off's clock arrivals and the
+  tree's paths. The registers fell in two groups: 11,266 arrived between 2.00 and 2.27 ns, and
+  1,793 between 2.45 and 2.59 ns. The late group sat below the tree nets on which the chroma
+  slots were hung, whose wires to the macros had slowed those nets' drivers. The macro clock taps
+  (run 12) were the fix. A first attempt put the macro's own buffer, an ``sg13g2_buf_4``,
+  beside the tree net's driver. It drove the long wire with slews of 0.5 to 2.3 ns, and no net
+  gave chroma slot 2 a lead inside the window, so the tree stage stopped. The tap is now a
+  separate ``sg13g2_buf_16``.
+* The first release run (commit 128ff45, ``runs/release.rst``) signed off 1.3. Then, on the grade,
+  it failed ``parasitics`` at all three corners: "1 of 116925 loaded nets have no or partial
+  parasitics (unrouted or open?): spare_2_1_tie2". Every other check that had ended passed, LVS
+  among them, and the run was stopped in the rule decks. The net is the third tie net of the spare
+  group at column 2, row 1, with nine pins. In sign-off's SPEF its resistors form two parts: the
+  tie cell, the flip-flop and the clock leaf in one, and the O21AI and XOR2 in the other. The DEF's
+  wire paths for the net start at points that no earlier path of the net had reached, and
+  OpenROAD's reading of the DEF (the flow's slow extraction of ``5_2_route.def`` showed the same)
+  does not join them, though the wires touch. ``flow/spef_opens.py`` finds such nets, one in
+  115,710 here, and the timing ECO routes them again. After that, the three hand-off SPEFs have no
+  net in pieces, and ``make grade-checks`` now holds them to that. The script was seen failing on
+  the grade's ``5_2_route_slow.spef`` (exit 1, naming ``spare_2_1_tie2``) and erroring on an empty
+  file (exit 2).
+* The second release run (commit 5d0da3c) gave SIGNOFF PASS for the grade, but its views failed
+  the read-back. Every budgeted port read 16 to 20 ps over sign-off at the slow corner, 189
+  misses against the bound of 15 ps. 1.2 had met the same cause: a timing model lumps the wire
+  from the ``vclk`` pin to the tree's root at the pin. Run 13 adds 1.2's clock input buffer
+  (``CLOCK_INPUT_BUFFERED``, in the spare stage). It reads back within 2.6 ps, with setup
+  +0.052 ns, hold +0.128 ns and clock skew 0.266 ns in a partial sign-off run. Its full run is
+  still to be made.
 * After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
   the port register's scan path made the trace meet the port first. The trace now takes a scan
   input before a port; the chain was whole.

@@ -625,3 +625,133 @@ After it, in the same target:
 
 ``runs/signoff.csv`` has the 17 recorded figures of 1.3; the rows of 1.0, 1.1 and 1.2 are those of
 their release runs. The 1.3 figures against 1.2 are in ``runs/revision.rst``.
+
+Release 2.0
+===========
+
+The runs
+--------
+
+Two runs make the release record of 2.0, each on a clean clone in a scratch folder with an empty
+HOME, on 8 threads.
+
+The first, of commit 128ff45, was ``make signoff SIGNOFF_FLAGS=--record``: it built 1.0, the 1.1
+ECO, 1.2, 1.3 and 2.0 from empty build folders, signed off 1.3 in full, read the 1.3 views back,
+and started the full sign-off of 2.0.
+
+* 1.3 gave SIGNOFF PASS with 31 checks, the same as its own release run, and its 17 recorded
+  figures were equal to those already in ``runs/signoff.csv``, which the run left unchanged.
+  DRC took 4,732 s, since a CI run and partial sign-off runs of the grade shared the machine for
+  part of it.
+* ``make revision-read-signoff`` passed: every mode and corner was within the bound, and
+  ``vrst_n`` stood outside with its reason.
+* The grade's run then failed ``parasitics`` at every corner on one spare tie net,
+  ``spare_2_1_tie2`` (``runs/grade.rst``, What failed on the way). Every other check that had
+  ended passed: LVS, slack, clocks, frozen (4 of 4), mutants, gatesim, rtl, equiv, power and IR
+  among them. The run was stopped in the rule decks.
+
+Commit 55575fb routes such nets again in the timing ECO, and commit 5d0da3c adds ``make
+signoff-grade``. That target is ``make signoff`` without the full run of 1.3: it builds every
+release from empty folders, signs off 2.0 in full, reads its views back, runs the project's checks
+on every release and the partial runs of 1.0 to 1.2. Neither commit changes what 1.0 to 1.3
+build: the ECO stage that it changes serves the grade alone, and the new target calls existing
+ones. The 1.3 sign-off of the first run therefore stands for 5d0da3c, and the second run's build
+of 1.3 gave views equal byte for byte to ``views/1.3``. The second run, of commit
+5d0da3c, was ``make signoff-grade SIGNOFF_FLAGS=--record``.
+
+.. list-table:: Duration of the second run
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of the five releases, views of each
+     - 06:24
+     - 18 minutes
+   * - sign-off command on 2.0
+     - 06:42
+     - 71 minutes, DRC 4,234 s
+   * - 2.0 read-back, which failed and ended the target
+     - 07:54
+     - 4 minutes
+   * - project checks of every release, mask comparison, partial runs of 1.0, 1.1 and 1.2, run by
+       hand with the target's commands after it had stopped
+     - 08:01
+     - about 9 minutes
+
+The first run took 80 minutes for the sign-off of 1.3 (DRC 4,732 s) after 17 minutes of builds.
+A ``make signoff`` that ends well would therefore take about three and a quarter hours on this
+machine.
+
+2.0 gave SIGNOFF PASS with 31 checks. The summary lines (notes left out but for the ones that say
+what a check did not cover):
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  bench        15 of 15 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  structure    6 of 6 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  antenna      1 of 1 items passed, 125 s
+    PASS  crossings    3 of 3 items passed, 229 s
+    PASS  macros       11 of 11 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 255 s
+            note: compared only with scan_en = 0
+    PASS  parasitics   3 of 3 items passed, 296 s
+    PASS  electrical   19 of 19 items passed, 298 s
+    PASS  corners      12 of 12 items passed, 305 s
+    PASS  slack        36 of 36 items passed, 306 s
+    PASS  coverage     3 of 3 items passed, 384 s
+    PASS  exceptions   3 of 3 items passed, 444 s
+    PASS  constrained  19 of 19 items passed, 445 s
+    PASS  clocks       10 of 10 items passed, 445 s
+    PASS  sdc          20 of 20 items passed, 446 s
+    PASS  frozen       4 of 4 items passed, 459 s
+    PASS  gatesim      24 of 24 items passed, 623 s
+    PASS  power        3 of 3 items passed, 722 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 828 s
+    PASS  mutants      2 of 2 items passed, 907 s
+    PASS  ir           2 of 2 items passed, 1142 s
+    PASS  rtl          7 of 7 items passed, 1185 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 1499 of 42435 compare points rest on 20000 random cycles
+    PASS  lvs          11 of 11 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 4234 s
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 30 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oneida_scl_180: 31 passed; not applicable: lock, levels, record
+
+Figures from its report: setup +0.036 ns (``product_s4`` of the luma filter) and hold +0.129 ns,
+clock skew 0.298 ns, port skew 0.109 ns, clock slew 55.6 ps, power 124.2 mW (clock 25.7, macros
+15.5), IR drop 0.19% (2.27 mV), 117,869 cells placed, utilization 64.2%, DRC 0 markers. The
+mutant survivors were 4, 6, 24 and 26 of 30 and 101 of 20 in control, the same logic as 1.3's.
+
+After it:
+
+* ``make grade-read-signoff`` failed with 189 misses. Every budgeted port read 16 to 20 ps over
+  sign-off at the slow corner in both modes; at typical, two ``scan_in`` pins in ``func`` and
+  three in ``shift`` read up to 15.1 ps over; the fast corner was within the bound. The offset was
+  the same on every port, so it sits in the clock: the model lumps the 2.0 tree's wire from the
+  ``vclk`` pin to its root at the pin, as 1.2's had before its clock input buffer. ``vrst_n``
+  stood outside the bound with its reason. The failure ended the target.
+* By hand, with the target's commands: ``make signoff-checks`` passed. This covers the floorplan,
+  four-state reset and scan shift checks of all five releases, the grade's hand-off SPEFs with
+  no net in pieces, and 1.3's masks, where Metal1 to Metal4 and Via1 to Via3 differ from 1.2's and
+  the held layers do not. The partial runs passed: 1.0 rebuilt 4 of 4 and faults 4 of 4, 1.1
+  rebuilt 4 of 4, and 1.2 rebuilt 6 of 6 and faults 2 of 2.
+* The second run's build of every release gave views equal byte for byte to those committed,
+  ``views/2.0`` included.
+
+Commit b3da43b gives the grade 1.2's clock input buffer (``runs/grade.rst``). In the working
+build, on the new layout, a sign-off run of slack, clocks, electrical and parasitics passed. The
+views then read back within 2.6 ps at every mode and corner, ``vtg_line_start`` judged (within
+1.5 ps). ``views/2.0`` now holds those views. The new layout's full run has not been made, so 2.0
+is not released. ``runs/signoff.csv`` keeps the 17 figures of 5d0da3c's run.
