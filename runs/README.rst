@@ -380,3 +380,14 @@ lines, the cause and the fix.
      - 0 (router)
      - (not read)
      - ``grade.rst``
+   * - release 2.0, third run, clean clone, recorded (``make signoff``: 1.3 in full, then the grade)
+     - 806155c
+     - sign-off (1.3 PASS; grade FAIL: ``rebuilt`` on the stale ``views/2.0`` LEF, 30 checks
+       passed); grade view read-back pass, within 2.6 ps
+     - +0.052
+     - 0.000
+     - +0.355 / +0.128
+     - 0
+     - 0
+     - 2,892,677
+     - ``release.rst``, ``grade.rst``

@@ -272,8 +272,8 @@ kernel writes are unchanged. The locked bench measured 21 cycles on every line i
 SRAM lead
 ---------
 
-From the flow's final timing of run 12, the release run's layout (``reports/final_macro_clocks.txt``), in ns at the slow
-corner; the lead is the capture registers' clock less the macro's:
+From the flow's final timing of run 13, the third release run's layout
+(``reports/final_macro_clocks.txt``), in ns at the slow corner; the lead is the capture registers' clock less the macro's:
 
 .. list-table::
    :header-rows: 1
@@ -284,72 +284,74 @@ corner; the lead is the capture registers' clock less the macro's:
      - Lead to earliest
      - Lead to mean
    * - chroma slot 0
-     - 0.935
-     - 2.139
-     - 1.204
-     - 1.239
+     - 0.990
+     - 2.181
+     - 1.191
+     - 1.228
    * - chroma slot 1
-     - 1.046
-     - 2.176
-     - 1.130
-     - 1.164
+     - 1.099
+     - 2.220
+     - 1.121
+     - 1.159
    * - chroma slot 2
-     - 1.171
-     - 2.149
-     - 0.978
-     - 1.034
+     - 1.225
+     - 2.196
+     - 0.971
+     - 1.027
    * - chroma slot 3
-     - 1.218
-     - 2.154
-     - 0.936
-     - 0.970
+     - 1.259
+     - 2.188
+     - 0.929
+     - 0.969
    * - chroma slot 4
-     - 1.460
-     - 2.162
-     - 0.702
-     - 0.758
+     - 1.509
+     - 2.213
+     - 0.704
+     - 0.754
    * - luma slot 0
-     - 0.934
-     - 2.137
-     - 1.203
-     - 1.211
+     - 0.991
+     - 2.190
+     - 1.199
+     - 1.208
    * - luma slot 1
-     - 1.325
-     - 2.118
-     - 0.793
-     - 0.850
+     - 1.381
+     - 2.181
+     - 0.800
+     - 0.854
    * - luma slot 2
-     - 1.178
-     - 2.114
-     - 0.936
-     - 1.001
+     - 1.234
+     - 2.175
+     - 0.941
+     - 1.006
    * - luma slot 3
-     - 1.429
-     - 2.173
-     - 0.744
-     - 0.795
+     - 1.477
+     - 2.217
+     - 0.740
+     - 0.787
    * - luma slot 4
-     - 1.401
-     - 2.114
-     - 0.713
-     - 0.779
+     - 1.449
+     - 2.168
+     - 0.719
+     - 0.783
    * - chroma kernel table
-     - 1.424
-     - 2.187
-     - 0.763
-     - 0.780
+     - 1.474
+     - 2.235
+     - 0.761
+     - 0.775
    * - luma kernel table
-     - 1.478
-     - 2.214
-     - 0.736
-     - 0.766
+     - 1.526
+     - 2.253
+     - 0.727
+     - 0.757
 
 The tree stage chooses each macro's net by the placement estimate, inside the window of 0.6 to
-0.95 ns. After routing, five leads lie above that window, up to 1.204 ns (chroma slot 0),
+0.95 ns. After routing, four leads lie above that window, up to 1.199 ns (luma slot 0; run 12
+had five, up to 1.204 ns),
 because the estimate reads the tap buffer's long wire slower than its route. The bounds that
 matter are the macro's read, input and hold paths. The flow's lead report
-(``reports/final_macro_leads.txt``) finds every macro inside them: the tightest is chroma slot 0's
-input side, 1.316 against a bound of 1.330 ns. Sign-off's slack check times every macro pin.
+(``reports/final_macro_leads.txt``) finds every macro inside them: the tightest is luma slot 0's
+input side, 1.316 against a bound of 1.330 ns (chroma slot 0's in run 12).
+Sign-off's slack check times every macro pin.
 
 Clock tree
 ----------
@@ -361,8 +363,49 @@ through their tap buffers, as above. In run 12 the registers' clock arrivals spr
 0.164 ns after the tree and 0.279 ns (2.044 to 2.322 ns) in the flow's final timing, against
 0.507 and 0.548 ns in run 11. Sign-off's clock check on run 12's layout read a skew of
 0.298 ns (2.067 to 2.364 ns at the slow corner, under the goal of 0.40 ns), port skew 0.109 ns
-(0.384 in run 11) and a clock slew of 55.6 ps. Run 1's tree spread over 0.630 ns, with 256
+(0.384 in run 11) and a clock slew of 55.6 ps. On run 13's layout, with the clock input buffer,
+the third release run read a skew of 0.266 ns, port skew 0.099 ns and a clock slew of 54.8 ps. Run 1's tree spread over 0.630 ns, with 256
 registers of the window's first luma entry 0.45 ns late.
+
+Sign-off against 1.3
+--------------------
+
+From the third release run (commit 806155c, ``runs/release.rst``), which signed 1.3 off and ran
+every check of 2.0, all but ``rebuilt`` passing. Setup at the slow corner in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 at 6.1728 ns
+     - 2.0 at 5.5555 ns
+   * - worst setup path
+     - +0.179 ns, ``u_input.row[3]`` to ``u_input.s_axis_tready``
+     - +0.052 ns, ``u_polyphase.chroma_patch_s3[33]`` to the chroma filter's ``product_s4[1][0][19]``
+   * - next paths
+     - +0.218 ``u_tensor.direction`` to ``u_steering.directional_value``; +0.246
+       ``u_steering.line_phase`` to an interpolator's ``line_offset``
+     - +0.053 ``u_tensor.coherence`` to ``u_blend.polyphase_part``; +0.054 ``u_tensor.bandwidth``
+       to ``u_polyphase.luma_triple_s3``; +0.056 the luma filter's ``product_s4``
+   * - worst hold
+     - +0.051 ns fast, +0.189 ns slow
+     - +0.128 ns fast, +0.355 ns slow
+   * - clock skew, port skew, clock slew
+     - 0.386 ns, 0.254 ns, 65 ps
+     - 0.266 ns, 0.099 ns, 54.8 ps
+   * - cells placed, utilization after routing
+     - 117,543, 63.7%
+     - 117,944, 64.2% (55.98% at synthesis)
+   * - power in the workload run
+     - 106.7 mW
+     - 123.6 mW (clock 25.7, macros 15.5)
+   * - static IR drop
+     - 0.14% (1.68 mV)
+     - 0.19% (2.25 mV on VSS; VDD 0.15%)
+
+The input ready that bound 1.3 has +0.202 ns at 5.5555 ns in the grade (its D pin, from
+``u_input.queue_valid[0]``), since patch 01 registers its predicates a cycle ahead. The grade's
+five worst paths, the filters' products and the blend, lie within 5.3 ps of each other.
 
 What failed on the way
 ----------------------
@@ -424,6 +467,13 @@ What failed on the way
   (``CLOCK_INPUT_BUFFERED``, in the spare stage). It reads back within 2.6 ps, with setup
   +0.052 ns, hold +0.128 ns and clock skew 0.266 ns in a partial sign-off run. Its full run is
   still to be made.
+* The third release run (``make signoff`` on commit 806155c, ``runs/release.rst``) signed 1.3
+  off again and gave SIGNOFF FAIL for the grade with 30 checks passed: ``rebuilt`` found
+  ``views/2.0/oneida_scl.lef`` different from the run's build. Commit b3da43b had copied the new
+  models and constraints into ``views/2.0`` but not the new abstract; the two differ only in the
+  pins' antenna values. Commit e03fc00 commits the run's LEF, and a clean clone of it passed
+  ``rebuilt`` 6 of 6 in a run of that check alone. The grade's read-back passed in that run
+  (within 2.6 ps).
 * After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
   the port register's scan path made the trace meet the port first. The trace now takes a scan
   input before a port; the chain was whole.

@@ -753,5 +753,82 @@ After it:
 Commit b3da43b gives the grade 1.2's clock input buffer (``runs/grade.rst``). In the working
 build, on the new layout, a sign-off run of slack, clocks, electrical and parasitics passed. The
 views then read back within 2.6 ps at every mode and corner, ``vtg_line_start`` judged (within
-1.5 ps). ``views/2.0`` now holds those views. The new layout's full run has not been made, so 2.0
-is not released. ``runs/signoff.csv`` keeps the 17 figures of 5d0da3c's run.
+1.5 ps). ``views/2.0`` now holds those views. The new layout's full run is the third run below.
+
+The third run
+-------------
+
+The third run, of commit 806155c (the layout of b3da43b), was ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone with an empty HOME, on 8 threads. It started at 09:18 and
+ended at 12:20 UTC: 16 minutes of builds of the five releases, the sign-off of 1.3 (78 minutes),
+its read-back (5 minutes), the sign-off of 2.0 (75 minutes, DRC 4,418 s), then its read-back, the
+project's checks and the partial runs (8 minutes).
+
+* 1.3 gave SIGNOFF PASS with 31 checks and the same 17 figures as before; ``make
+  revision-read-signoff`` passed.
+* 2.0 gave SIGNOFF FAIL: 30 checks passed and ``rebuilt`` failed on one item, "views/2.0/oneida_scl.lef:
+  differs from build/oneida_scl_180/handoff/oneida_scl.lef". Commit b3da43b had rebuilt the
+  grade's models and constraints from the layout with the clock input buffer, but left the
+  abstract of the earlier layout in ``views/2.0``. The two LEFs differ only in antenna values of
+  the pins; the ``vclk`` pin of the new one drives the input buffer (gate area 1.45 um2, Metal5
+  area 6.5 um2 against 96.8). The five other view files were equal byte for byte.
+* ``make grade-read-signoff`` passed: every budgeted port in both modes and at all three corners
+  within the bound, by 2.6 ps at most (``scan_in`` at slow in ``func``), ``vtg_line_start``
+  judged (+1.5 ps setup, -1.5 ps hold at slow), ``vrst_n`` outside the bound with its reason.
+* ``make signoff-checks`` passed on all five releases, and the partial runs of 1.0 (rebuilt 4 of
+  4, faults 4 of 4), 1.1 (rebuilt 4 of 4) and 1.2 (rebuilt 6 of 6, faults 2 of 2) passed.
+* ``runs/signoff.csv`` holds the run's rows: the 1.3 rows unchanged, the grade's five changed
+  figures those of the new layout. They come from a run that did not sign 2.0 off.
+
+2.0's summary lines (notes left out):
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    FAIL  rebuilt      5 of 6 items passed, 0 s
+            fail views/2.0/oneida_scl.lef: differs from build/oneida_scl_180/handoff/oneida_scl.lef
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 22 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 61 s
+    PASS  structure    6 of 6 items passed, 94 s
+    PASS  antenna      1 of 1 items passed, 124 s
+    PASS  grid         7 of 7 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 187 s
+    PASS  electrical   19 of 19 items passed, 191 s
+    PASS  corners      12 of 12 items passed, 196 s
+    PASS  slack        36 of 36 items passed, 200 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  crossings    3 of 3 items passed, 248 s
+    PASS  macros       11 of 11 items passed, 258 s
+    PASS  exceptions   3 of 3 items passed, 337 s
+    PASS  clocks       10 of 10 items passed, 338 s
+    PASS  constrained  19 of 19 items passed, 338 s
+    PASS  sdc          20 of 20 items passed, 340 s
+    PASS  coverage     3 of 3 items passed, 386 s
+    PASS  frozen       4 of 4 items passed, 519 s
+    PASS  gatesim      24 of 24 items passed, 537 s
+    PASS  power        3 of 3 items passed, 652 s
+    PASS  routing      6 of 6 items passed, 846 s
+    PASS  mutants      2 of 2 items passed, 857 s
+    PASS  ir           2 of 2 items passed, 1093 s
+    PASS  rtl          7 of 7 items passed, 1215 s
+    PASS  lvs          11 of 11 items passed, 1238 s
+    PASS  drc          3 of 3 items passed, 4418 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 40 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL oneida_scl_180 (not signed off): 30 passed; failed: rebuilt; not applicable: lock, levels, record
+
+Figures from its report: setup +0.052 ns (``product_s4`` of the chroma filter) and hold +0.128 ns
+(fast; +0.355 ns at slow), clock skew 0.266 ns, port skew 0.099 ns, clock slew 54.8 ps, power
+123.6 mW (clock 25.7, macros 15.5), IR drop 0.19% (2.25 mV, VSS; VDD 0.15%), 117,944 cells placed,
+utilization 64.2%, DRC 0 markers. The mutant survivors were 4, 6, 24 and 26 of 30 and 101 of 20 in
+control, as before.
+
+Commit e03fc00 puts that run's LEF into ``views/2.0``. On a clean clone of e03fc00 with an empty
+HOME, ``make grade-views`` and ``signoff run signoff/oneida_scl_180.toml --only rebuilt`` (its own
+out folder) gave ``rebuilt`` 6 of 6, so the clone's build of the grade equals the run's. The full
+run of e03fc00 has not been made, so 2.0 is not signed off: its record stands on a run that failed
+one check, and on a partial run of that check alone.

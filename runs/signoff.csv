@@ -20,19 +20,19 @@ oneida_scl_180,bench_cycles,43340
 oneida_scl_180,bench_frame_interval_strobes,24
 oneida_scl_180,bench_latency_cycles,21
 oneida_scl_180,bench_line_cycles,1940
-oneida_scl_180,cell_area_um2,1.81815e+06
+oneida_scl_180,cell_area_um2,1.81917e+06
 oneida_scl_180,core_area_um2,4.50418e+06
 oneida_scl_180,die_area_um2,4.69404e+06
 oneida_scl_180,excepted_endpoints,6
 oneida_scl_180,exceptions,7
-oneida_scl_180,hold_slack_ns,0.128819
+oneida_scl_180,hold_slack_ns,0.127803
 oneida_scl_180,max_delays_ns,3
 oneida_scl_180,period_ns,5.5555
-oneida_scl_180,power_mw,124.177
-oneida_scl_180,setup_slack_ns,0.035877
+oneida_scl_180,power_mw,123.62
+oneida_scl_180,setup_slack_ns,0.05162
 oneida_scl_180,synth_cells,97775
 oneida_scl_180,timed_endpoints,56408
-oneida_scl_180,wire_length_um,6.28102e+06
+oneida_scl_180,wire_length_um,6.28359e+06
 oneida_scl_1_2,bench_cycles,43340
 oneida_scl_1_2,bench_frame_interval_strobes,24
 oneida_scl_1_2,bench_latency_cycles,21
