@@ -394,7 +394,7 @@ reviewed against the requirements, the project as released and the routed 1.3 da
        a ceiling of 58.4%, the configuration's limits file, and every functional port register
        within 200 um of its pins, with the fault ``port_register_moved``.
      - ``make grade-check-def``; the fault seen failing it
-     - passed in the grade's release runs (commits 5d0da3c and 806155c), with the spare map read as well
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3), with the spare map read as well
    * - SG-3
      - 196 of 614 failing endpoints had no fix, and on the pixel path more stages failed than the
        latency bound's three spare cycles could take.
@@ -402,7 +402,7 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - Each class of the grade's own trial gets its fix: five RTL patches that keep 21 cycles, and
        layout changes for the SRAM reads, the reset and the ports; no edge was needed.
      - ``runs/grade.rst``; the bench's latency figure, 21 cycles
-     - passed in the grade's release runs (commits 5d0da3c and 806155c)
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
    * - SG-4
      - The lead formula gives 0.49 and 0.60 ns, but slot 3 at 0.44 ns and slot 1 behind repair
        inverters on ``A_DOUT`` missed.
@@ -410,9 +410,9 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - A lead of 0.75 ns counted from the earliest capture register, window 0.6 to 0.95 ns at the
        tree; ``A_DOUT`` nets kept from repair; the macros hung through tap buffers beside the
        tree's drivers. After routing four leads lie above the window (up to 1.199 ns in the
-       third release run's layout), inside every macro's read, input and hold bounds.
+       released layout), inside every macro's read, input and hold bounds.
      - sign-off timing at every SRAM pin, per macro in ``runs/grade.rst``
-     - passed in the grade's release runs (commits 5d0da3c and 806155c)
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
    * - SG-5
      - The ready is already a flip-flop one beat ahead, and 26 cells feed its D pin; forming it a
        cycle earlier would lower TREADY two beats early.
@@ -420,7 +420,7 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - Patch 01 registers the counter and slot predicates from their next values and keeps the
        one-beat-ahead rule.
      - the locked bench's stall, config, reset, errors and review runs; sign-off timing at the pin
-     - passed in the grade's release runs (commits 5d0da3c and 806155c)
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
    * - SG-6
      - The busy window, slot freeing and kernel-write release count from the latency.
      - minor
@@ -432,7 +432,7 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - minor
      - A test for a new survivor goes in a bench patch of the grade that only adds.
      - sign-off ``mutants`` on the grade's RTL
-     - passed in the grade's release runs (commits 5d0da3c and 806155c): no survivor in new logic
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3): no survivor in new logic
    * - SG-8
      - The 1.2 and 1.3 views copy ``func.sdc``, and the design description states 6.1728 ns.
      - minor
@@ -446,22 +446,23 @@ reviewed against the requirements, the project as released and the routed 1.3 da
        order.
      - sign-off ``frozen`` on the grade
      - failed once (pins placed by the netlist), passed since the pins come from ``views/1.3``
-       (commit f717ffb), and in the grade's release run (commit 5d0da3c)
+       (commit f717ffb), and in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
    * - SG-10
      - Write data registered at each macro costs 640 flip-flops and misses ``A_DIN``'s hold.
      - minor
      - No write data register was added; the grade's trial showed no failing address or enable
        path after the lead change, so no register was added there either.
      - sign-off timing at the SRAM pins
-     - passed in the grade's release runs (commits 5d0da3c and 806155c)
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
    * - SG-11
      - Two full sign-offs in series make ``make signoff`` about 160 minutes.
      - minor
      - Kept, run one after the other.
      - the release runs' durations (``runs/release.rst``)
      - measured whole in the third release run (commit 806155c): three hours two minutes, of
-       which builds 16 minutes, 1.3 78 minutes, 2.0 75 minutes, read-backs and checks 13 minutes
-       (``runs/release.rst``)
+       which builds 16 minutes, 1.3 78 minutes, 2.0 75 minutes, read-backs and checks 13 minutes;
+       and in the fourth (commit 6b63dd3): three hours one minute, builds 20, 1.3 72, 2.0 76,
+       read-backs and checks 13 (``runs/release.rst``)
    * - SG-12
      - Figures in the plan were off.
      - minor

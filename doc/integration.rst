@@ -182,9 +182,8 @@ hand-off constraints in ``views/2.0``:
 As in 1.2, a clock input buffer (``sg13g2_buf_16``) beside the ``vclk`` pin drives the wire to the
 tree's root, so the pin carries one small input. Without it the grade's models read every budgeted
 port 16 to 20 ps over sign-off at the slow corner. With it they read within 2.6 ps at every mode
-and corner, ``vtg_line_start`` included, against a sign-off run of slack, clocks, electrical and
-parasitics on the same layout (``runs/release.rst``). That layout's full sign-off run is still to
-be made.
+and corner, ``vtg_line_start`` included, against the full sign-off run of the same layout in
+2.0's release run (Oneida-SCL run records, Release 2.0, the fourth run), which gave SIGNOFF PASS.
 
 The rest of this section gives the figures of 1.0, whose models rest on nominal extraction.
 

@@ -391,3 +391,15 @@ lines, the cause and the fix.
      - 0
      - 2,892,677
      - ``release.rst``, ``grade.rst``
+   * - release 2.0, fourth run, clean clone, recorded (``make signoff``: 1.3 in full, then the
+       grade); the release run of 2.0
+     - 6b63dd3
+     - sign-off (1.3 PASS, 31 checks; grade PASS, 31 checks); both view read-backs pass, the
+       grade's within 2.6 ps
+     - +0.052
+     - 0.000
+     - +0.355 / +0.128
+     - 0
+     - 0
+     - 2,892,677
+     - ``release.rst``, ``grade.rst``

@@ -272,7 +272,7 @@ kernel writes are unchanged. The locked bench measured 21 cycles on every line i
 SRAM lead
 ---------
 
-From the flow's final timing of run 13, the third release run's layout
+From the flow's final timing of run 13, the layout of the third and fourth release runs
 (``reports/final_macro_clocks.txt``), in ns at the slow corner; the lead is the capture registers' clock less the macro's:
 
 .. list-table::
@@ -364,14 +364,15 @@ through their tap buffers, as above. In run 12 the registers' clock arrivals spr
 0.507 and 0.548 ns in run 11. Sign-off's clock check on run 12's layout read a skew of
 0.298 ns (2.067 to 2.364 ns at the slow corner, under the goal of 0.40 ns), port skew 0.109 ns
 (0.384 in run 11) and a clock slew of 55.6 ps. On run 13's layout, with the clock input buffer,
-the third release run read a skew of 0.266 ns, port skew 0.099 ns and a clock slew of 54.8 ps. Run 1's tree spread over 0.630 ns, with 256
-registers of the window's first luma entry 0.45 ns late.
+the third and fourth release runs read a skew of 0.266 ns, port skew 0.099 ns and a clock slew
+of 54.8 ps. Run 1's tree spread over 0.630 ns, with 256 registers of the window's first luma entry 0.45 ns late.
 
 Sign-off against 1.3
 --------------------
 
-From the third release run (commit 806155c, ``runs/release.rst``), which signed 1.3 off and ran
-every check of 2.0, all but ``rebuilt`` passing. Setup at the slow corner in ``func``:
+From the fourth release run (commit 6b63dd3, ``runs/release.rst``), which signed off 1.3 and
+then 2.0 (the third run, on commit 806155c, gave the same figures). Setup at the slow corner in
+``func``:
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +466,8 @@ What failed on the way
   misses against the bound of 15 ps. 1.2 had met the same cause: a timing model lumps the wire
   from the ``vclk`` pin to the tree's root at the pin. Run 13 adds 1.2's clock input buffer
   (``CLOCK_INPUT_BUFFERED``, in the spare stage). It reads back within 2.6 ps, with setup
-  +0.052 ns, hold +0.128 ns and clock skew 0.266 ns in a partial sign-off run. Its full run is
-  still to be made.
+  +0.052 ns, hold +0.128 ns and clock skew 0.266 ns in a partial sign-off run; the third and
+  fourth release runs made its full run.
 * The third release run (``make signoff`` on commit 806155c, ``runs/release.rst``) signed 1.3
   off again and gave SIGNOFF FAIL for the grade with 30 checks passed: ``rebuilt`` found
   ``views/2.0/oneida_scl.lef`` different from the run's build. Commit b3da43b had copied the new
@@ -474,6 +475,9 @@ What failed on the way
   pins' antenna values. Commit e03fc00 commits the run's LEF, and a clean clone of it passed
   ``rebuilt`` 6 of 6 in a run of that check alone. The grade's read-back passed in that run
   (within 2.6 ps).
+* The fourth release run (``make signoff`` on commit 6b63dd3, ``runs/release.rst``) gave SIGNOFF
+  PASS for 1.3 and then for the grade, with 31 checks each and the third run's figures; both
+  read-backs, the project's checks and the partial runs of 1.0 to 1.2 passed.
 * After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
   the port register's scan path made the trace meet the port first. The trace now takes a scan
   input before a port; the chain was whole.

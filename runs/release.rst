@@ -830,5 +830,106 @@ control, as before.
 Commit e03fc00 puts that run's LEF into ``views/2.0``. On a clean clone of e03fc00 with an empty
 HOME, ``make grade-views`` and ``signoff run signoff/oneida_scl_180.toml --only rebuilt`` (its own
 out folder) gave ``rebuilt`` 6 of 6, so the clone's build of the grade equals the run's. The full
-run of e03fc00 has not been made, so 2.0 is not signed off: its record stands on a run that failed
-one check, and on a partial run of that check alone.
+run of e03fc00 was the fourth run below.
+
+The fourth run
+--------------
+
+The fourth run, of commit 6b63dd3 (the views of e03fc00 and records; the layout of b3da43b), was
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an empty HOME, on 8 threads. It
+started at 15:16 and ended at 18:17 UTC, with status 0. A CI run (``.ci/run`` on a clean clone of
+the same commit, 22 minutes, passed) shared the machine for its first 22 minutes.
+
+.. list-table:: Duration of the fourth run
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of the five releases, views of each
+     - 15:16
+     - 20 minutes
+   * - sign-off command on 1.3
+     - 15:36
+     - 72 minutes, DRC 4,502 s
+   * - 1.3 read-back
+     - 16:48
+     - 5 minutes
+   * - sign-off command on 2.0
+     - 16:53
+     - 76 minutes, DRC 4,498 s
+   * - 2.0 read-back, project checks of every release, mask comparison, partial runs of 1.0, 1.1
+       and 1.2
+     - 18:09
+     - 8 minutes
+
+* 1.3 gave SIGNOFF PASS with 31 checks (frozen 13 of 13, goals 10 of 10, faults 2 of 2) and the
+  same 17 figures as before; ``make revision-read-signoff`` passed, with ``vrst_n`` outside the
+  bound with its reason.
+* 2.0 gave SIGNOFF PASS with 31 checks: ``rebuilt`` 6 of 6 (``views/2.0``, the LEF of e03fc00
+  among them), frozen 4 of 4, goals 5 of 5, faults 1 of 1.
+* ``make grade-read-signoff`` passed: every budgeted port in both modes and at all three corners
+  within the bound, by 2.6 ps at most (``scan_in`` at slow in ``func``), ``vtg_line_start`` judged
+  (+1.5 ps setup, -1.5 ps hold at slow), ``vrst_n`` outside the bound with its reason; sign-off's
+  78 output slacks reproduced by flat timing to 0.9 ps at most.
+* ``make signoff-checks`` passed on all five releases: floorplan (the grade's with its spare map
+  and port rule), four-state reset, scan shift, the grade's three hand-off SPEFs with no net in
+  pieces (0 of 116,998 at slow), and 1.3's masks ("41 placements added, 37 removed", Metal1 to
+  Metal4 and Via1 to Via3 changed, held layers unchanged).
+* The partial runs passed: 1.0 rebuilt 4 of 4 and faults 4 of 4, 1.1 rebuilt 4 of 4 (no fault
+  listed), 1.2 rebuilt 6 of 6 and faults 2 of 2.
+* ``runs/signoff.csv`` came out of the run unchanged: the 17 recorded figures of 1.3 and of 2.0
+  are equal to those that the third run wrote.
+
+2.0's summary lines (notes left out but for the ones that say what a check did not cover):
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  bench        15 of 15 items passed, 26 s
+    PASS  placement    3 of 3 items passed, 58 s
+    PASS  structure    6 of 6 items passed, 86 s
+    PASS  antenna      1 of 1 items passed, 118 s
+    PASS  grid         7 of 7 items passed, 138 s
+    PASS  crossings    3 of 3 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 223 s
+            note: compared only with scan_en = 0
+    PASS  macros       11 of 11 items passed, 246 s
+    PASS  parasitics   3 of 3 items passed, 252 s
+    PASS  electrical   19 of 19 items passed, 254 s
+    PASS  corners      12 of 12 items passed, 259 s
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 376 s
+    PASS  exceptions   3 of 3 items passed, 405 s
+    PASS  constrained  19 of 19 items passed, 415 s
+    PASS  clocks       10 of 10 items passed, 415 s
+    PASS  sdc          20 of 20 items passed, 416 s
+    PASS  frozen       4 of 4 items passed, 464 s
+    PASS  gatesim      24 of 24 items passed, 557 s
+    PASS  power        3 of 3 items passed, 600 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 754 s
+    PASS  mutants      2 of 2 items passed, 817 s
+    PASS  ir           2 of 2 items passed, 980 s
+    PASS  rtl          7 of 7 items passed, 1125 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 1494 of 42435 compare points rest on 20000 random cycles
+    PASS  lvs          11 of 11 items passed, 1246 s
+    PASS  drc          3 of 3 items passed, 4498 s
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 38 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oneida_scl_180: 31 passed; not applicable: lock, levels, record
+
+Figures from its report, the same as the third run's: setup +0.052 ns (+0.05162, ``product_s4``
+of the chroma filter) and hold +0.128 ns (fast; +0.355 ns at slow), clock skew 0.266 ns, port
+skew 0.099 ns, clock slew 54.8 ps, clock latency 2.243 ns at slow, power 123.6 mW (clock 25.7,
+macros 15.5), IR drop 0.19% (2.25 mV), 97,775 cells at synthesis, 117,944 cells placed, cell area
+1.819 mm2, utilization 64.2%, wire 6.28 m, DRC 0 markers, 56,408 timed endpoints. Lines 99.4%,
+branches 98.5%; the mutant survivors were 4, 6, 24 and 26 of 30 and 101 of 20 in control, the
+same logic as 1.3's. This run is the release run of 2.0: 2.0 is signed off on commit 6b63dd3.
