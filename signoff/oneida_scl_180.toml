@@ -936,3 +936,10 @@ build = "tclsh tests/faults/move_port_register.tcl build/oneida_scl_180/6_final.
 needs = ["build/oneida_scl_180/6_final.def", "build/oneida_scl_180/reports/floorplan.txt", "build/oneida_scl_180/reports/scan_chains.txt"]
 command = "make grade-check-def"
 says = "FAIL  60 port registers within 200 um of their pins"
+
+# the bench on the grade, against patch 01's claim predicate registered from the present claim age
+# rather than a cycle ahead, so that the input ready's look-ahead takes a just-claimed slot as idle
+[[fault]]
+name = "grade_claim_not_ahead"
+patch = "tests/faults/grade_claim_not_ahead.patch"
+fails = "bench"
