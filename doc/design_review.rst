@@ -419,8 +419,11 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - serious
      - Patch 01 registers the counter and slot predicates from their next values and keeps the
        one-beat-ahead rule.
-     - the locked bench's stall, config, reset, errors and review runs; sign-off timing at the pin
-     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
+     - the locked bench's stall, config, reset, errors and review runs; sign-off timing at the pin;
+       the sign-off fault ``grade_claim_not_ahead`` (the predicate registered from the present
+       value), which the bench's config run fails
+     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3); the fault
+       failed the bench in the grade's full sign-off run on 4e1cb5a (faults 2 of 2)
    * - SG-6
      - The busy window, slot freeing and kernel-write release count from the latency.
      - minor

@@ -403,3 +403,14 @@ lines, the cause and the fix.
      - 0
      - 2,892,677
      - ``release.rst``, ``grade.rst``
+   * - release 2.0, the grade's sign-off command again in full with its second fault, on the
+       fourth run's clone and build
+     - 4e1cb5a
+     - sign-off (grade PASS, 31 checks, faults 2 of 2)
+     - +0.052
+     - 0.000
+     - +0.355 / +0.128
+     - 0
+     - 0
+     - 2,892,677
+     - ``release.rst``

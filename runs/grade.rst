@@ -478,6 +478,9 @@ What failed on the way
 * The fourth release run (``make signoff`` on commit 6b63dd3, ``runs/release.rst``) gave SIGNOFF
   PASS for 1.3 and then for the grade, with 31 checks each and the third run's figures; both
   read-backs, the project's checks and the partial runs of 1.0 to 1.2 passed.
+* The grade listed only the port rule's fault. Commit 4e1cb5a adds ``grade_claim_not_ahead``,
+  a bench fault on patch 01, and the grade's sign-off command run again in full on it gave SIGNOFF
+  PASS with faults 2 of 2 and the same figures.
 * After the ECO the floorplan check reported chain 15 ending at ``err_input``: a hold buffer on
   the port register's scan path made the trace meet the port first. The trace now takes a scan
   input before a port; the chain was whole.

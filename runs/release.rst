@@ -933,3 +933,20 @@ macros 15.5), IR drop 0.19% (2.25 mV), 97,775 cells at synthesis, 117,944 cells 
 1.819 mm2, utilization 64.2%, wire 6.28 m, DRC 0 markers, 56,408 timed endpoints. Lines 99.4%,
 branches 98.5%; the mutant survivors were 4, 6, 24 and 26 of 30 and 101 of 20 in control, the
 same logic as 1.3's. This run is the release run of 2.0: 2.0 is signed off on commit 6b63dd3.
+
+The grade's fault on an RTL change
+----------------------------------
+
+The issue for 2.0 asks for a sign-off fault on one of the grade's RTL changes beside the port
+rule's, and 6b63dd3 listed only the port rule's. Commit 4e1cb5a adds ``grade_claim_not_ahead``, a
+bench fault on patch 01 (``doc/verification.rst``). It changes the configuration, so the grade's
+sign-off command was run again in full on the fourth run's clean clone, moved to 4e1cb5a (its
+build unchanged, since no source, script or view differs): ``signoff run
+signoff/oneida_scl_180.toml -j 8 --record`` with an empty HOME, 18:59 to 20:10 UTC, 71 minutes,
+DRC 4,193 s. A CI run (``.ci/run`` on a clean clone of 4e1cb5a, 19 minutes, passed) shared the
+machine for part of it.
+
+It gave SIGNOFF PASS for 2.0 with 31 checks, faults 2 of 2 among them, and every figure of its
+report equal to the fourth run's; ``runs/signoff.csv`` came out unchanged. The 1.3 sign-off, the
+read-backs, the project's checks and the partial runs of the fourth run do not read the grade's
+configuration and were not run again.
