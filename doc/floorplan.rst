@@ -716,7 +716,7 @@ Exceptions
      - Reason
    * - func
      - ``scan_mode`` held low
-     - low in functional operation (:doc:`interface`, Ports); it cuts the synchronizer's bypass
+     - low in functional operation (Oneida-SCL interface, Ports); it cuts the synchronizer's bypass
    * - func
      - ``scan_en`` held low at sign-off
      - low in functional operation; the flow leaves it free, so that the shift paths get hold

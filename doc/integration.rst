@@ -4,7 +4,7 @@ Oneida-SCL integration notes
 Oneida-SCL is delivered as one flat hard block clocked by ``vclk`` at 162 MHz. It sits between
 the frame-buffer read DMA on its west edge and the encoder on its east edge, and takes its line
 pacing from the video timing generator. This document states what the block expects of those
-neighbours. The ports and registers are specified in :doc:`interface`.
+neighbours. The ports and registers are specified in the Oneida-SCL interface.
 
 Read DMA
 --------
@@ -96,7 +96,7 @@ the same names, and ``make eco-views`` builds all of its views in ``build/oneida
 Both rest on the flow's one nominal extraction.
 
 Release 1.2 is 1.1's function on a layout prepared for tape-out: 144 groups of spare cells for
-later metal-only changes (:doc:`floorplan`, Release 1.2 stage), the clock of the two 1.1 bank bits
+later metal-only changes (Oneida-SCL floorplan and constraints, Release 1.2 stage), the clock of the two 1.1 bank bits
 moved onto leaves of the tree, and a clock input buffer beside the ``vclk`` pin. Its LEF, models
 and constraints are in ``views/1.2/``. ``make tapeout-views`` builds them, with the GDS, the
 netlist and a SPEF for each corner (``oneida_scl_CORNER.spef``), in
@@ -391,7 +391,7 @@ The models give the shortest and longest insertion delay from the pin, against t
 transition, in their ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. Sign-off reports
 a latency of 1.85 ns at the slow corner from its own extraction.
 
-Every port budget of :doc:`floorplan` (Port budgets) counts from the mean arrival, not from the
+Every port budget of the Oneida-SCL floorplan and constraints (Port budgets) counts from the mean arrival, not from the
 clock edge at the pin. An input's maximum delay starts at the late mean and its minimum delay at
 the early mean. An output's maximum delay ends at the late mean and its minimum delay at the early
 mean. A neighbour's register whose clock arrives as late as the block's mean therefore has exactly

@@ -7,7 +7,7 @@ of up to 1920 pixels, so a 1080p60 line fits in its 2,400 cycles. Edges are kept
 structure tensor that finds the local edge direction and steers a directional interpolator
 along it, and aliasing is held down by choosing, pixel by pixel, one of four kernel bandwidths
 for a separable 4x4 polyphase filter. Ports, registers and the frame and line rules are given in
-the interface document (:doc:`interface`). This document gives the arithmetic, which the
+the Oneida-SCL interface. This document gives the arithmetic, which the
 reference model in ``model/`` follows bit for bit, and the implementation plan.
 
 Processing
