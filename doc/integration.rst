@@ -43,24 +43,27 @@ always line 0 of an output frame, whatever the DMA's timing. The first two strob
 never start a frame. A strobe is a rising edge of ``vtg_line_start`` as sampled by ``vclk``, so
 the strobe may be held high for several cycles.
 
-The line period must be at least ``OUT_WIDTH`` plus the latency, 20 cycles, plus one. A strobe
-that arrives while a line is still being sent is ignored and pulses ``err_strobe``.
+The line period must be at least ``OUT_WIDTH + 21`` cycles, because a line is being sent up to
+edge ``s + 20 + OUT_WIDTH``, where ``s`` is the edge that samples its strobe. A strobe that
+arrives while a line is still being sent is ignored and pulses ``err_strobe``.
 
 Encoder
 -------
 
 Output pixels leave one per cycle with no gap, and the encoder must take every pixel, since the
-stream has no TREADY. The first pixel of each line leaves exactly 20 cycles after the strobe is
-sampled, the same for every line, ratio, crop and frame, so an overlay can be aligned to the
+stream has no TREADY. The first pixel of each line is set at the port at edge ``s + 20`` of its
+strobe, the same for every line, ratio, crop and frame, so an overlay can be aligned to the
 strobe. A line whose source rows have not arrived in time is sent black at the same time, with
 ``err_underrun`` on its first pixel, so the encoder always receives complete lines.
 
 Errors
 ------
 
-``err_underrun``, ``err_strobe`` and ``err_input`` are one-cycle pulses intended for an interrupt
-controller's edge-sensitive inputs or for event counters. The block recovers from every error by
-itself, and no error needs a reset.
+``err_underrun`` and ``err_strobe`` are one-cycle pulses. ``err_input`` is high for one cycle for
+each cause, and causes in consecutive cycles keep it high for several cycles. The three outputs
+serve an interrupt controller or event counters. A counter must count the cycles in which an
+output is high, since an edge-sensitive input takes such a run as one event. The block recovers
+from every error by itself, and no error needs a reset.
 
 Reset
 -----
@@ -154,9 +157,9 @@ Only ``vrst_n`` stands outside the bound.
 Release 2.0 is the 180 MHz grade of 1.3: the same function, ports, pins, pin order and die, laid
 out anew and timed with ``vclk`` at 5.5555 ns; scan shift stays at 20 ns. It takes 1.3's place in
 the SoC floorplan without a change, and the top's clock, the DMA and the encoder must run at
-180 MHz with the same port budgets. The strobe-to-first-pixel latency stays 21 cycles (the
-specification's 180 MHz grade), so no edge of this document moves and the encoder's overlay keeps
-its alignment of 20 cycles from the sampled strobe. Its views are in ``views/2.0/``
+180 MHz with the same port budgets. The first pixel stays at edge ``s + 20`` (the specification's
+180 MHz grade), so no edge of this document moves and the encoder's overlay keeps its alignment.
+Its views are in ``views/2.0/``
 (``make grade-views``, with a SPEF for each corner in ``build/oneida_scl_180/handoff``), from the
 corner extractions as for 1.2. Like 1.2 it carries 144 groups of spare cells for a later
 metal-only change, with their map in ``build/oneida_scl_180/reports/spare_map.txt``

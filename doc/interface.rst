@@ -4,7 +4,8 @@ Oneida-SCL interface
 Oneida-SCL has one clock, ``vclk``, and one reset, ``vrst_n``. Every input is sampled by a
 flip-flop at its pin and every output is driven by a flip-flop, so all timing below is counted
 in ``vclk`` cycles at the ports. A cycle in which an input is seen means the rising edge of
-``vclk`` at which the port flip-flop captures it.
+``vclk`` at which the port flip-flop captures it. An output's cycle is the edge that sets its
+flip-flop, and a neighbour takes the value at the next edge.
 
 Ports
 -----
@@ -61,12 +62,12 @@ Ports
      - out
      - 1
      - east
-     - first pixel of an output frame
+     - first pixel of an output frame, low while ``m_axis_tvalid`` is low
    * - ``m_axis_tlast``
      - out
      - 1
      - east
-     - last pixel of an output line
+     - last pixel of an output line, low while ``m_axis_tvalid`` is low
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -121,10 +122,17 @@ Input stream
 A transfer takes place in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both
 high. The DMA must hold a beat stable while ``s_axis_tvalid`` is high and ``s_axis_tready`` is
 low. ``s_axis_tready`` is registered, so it may be high in a cycle in which the DMA has nothing
-to send. For the same reason the block lowers it one beat ahead where the next beat could be one
-that must wait: for a cycle after each complete row while a frame is waiting for the pending
-bank, and before the last beat of a row whose successor has no free slot yet. The DMA must not
-rely on ``s_axis_tready`` staying high between beats.
+to send. For the same reason the block lowers it for one cycle, a beat ahead: after each complete
+row or packet where the next beat could be a first beat that must wait for the pending bank or for
+a slot, and before each beat that could end a row whose successor has no free slot yet. The DMA
+must not rely on ``s_axis_tready`` staying high between beats.
+
+A beat accepted in the cycle after a ``KERNEL_DATA`` write that waits, after a first beat that
+waits for the pending bank or for a slot, or after the last beat of a short row waits inside the
+block. It takes effect, its ``err_input`` included, when the wait before it ends, as if it were
+accepted then, and no later beat is accepted until it has taken effect. The first beat of a frame
+is accepted even while its row has no free slot. The frame then opens, and the beat waits inside
+the block until the row gets a slot.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -364,9 +372,10 @@ four signed 12-bit taps; tap 0 weights the sample before the position (n-1) and 
 sample at n+2. Taps are meant to sum to 1024, which the block does not check.
 
 A ``KERNEL_DATA`` write stores one half of the entry that ``KERNEL_INDEX`` names, and then
-``KERNEL_INDEX`` counts up by one, wrapping from 0x3FF to 0. The entry is written into the
-table when its second half (half 1) is written; a half-0 write only holds its two taps. Kernel
-writes do not use the banks: they reach the tables directly, when the hold of Configuration
+``KERNEL_INDEX`` counts up by one, wrapping from 0x3FF to 0. The entry is written into the table
+when its second half (half 1) is written; a half-0 write only holds its two taps. A half-1 write
+takes the two taps of the last half-0 write, zero after reset, whichever entry that write named.
+Kernel writes do not use the banks: they reach the tables directly, when the hold of Configuration
 packets releases them, so a frame whose first beat follows the packet uses the new entries and a
 frame whose first beat came before it does not.
 
@@ -391,21 +400,24 @@ Of each frame the block stores only the rows from ``r_lo`` to ``r_hi``:
 * ``n_first = ORIGIN_Y`` and ``n_last = (ORIGIN_Y * 65536 + FRAC_Y + (OUT_HEIGHT - 1) * STEP_Y) >> 16``
 * ``r_lo = clamp(n_first - 1, 0, SRC_HEIGHT - 1)`` and ``r_hi = clamp(n_last + 2, 0, SRC_HEIGHT - 1)``
 
-Other rows are accepted and dropped. A stored row goes into a free slot of the line buffer. The
-block holds ``s_axis_tready`` low while the next row to be stored has no free slot.
+Other rows are accepted and dropped. A stored row goes into a free slot of the line buffer. Apart
+from the first beat of a frame (Input stream), the block holds ``s_axis_tready`` low while the next
+row to be stored has no free slot.
 
 A row with fewer than ``SRC_WIDTH / 2`` beats (a short row) is padded to full width by repeating
-its last pixel pair, with ``s_axis_tready`` low while the padding is written, and pulses
-``err_input``. Beats of a long row beyond ``SRC_WIDTH / 2`` are dropped and the row pulses
+its last pixel pair, and pulses ``err_input``. ``s_axis_tready`` is low while the padding is
+written, except that a beat in the cycle after the row's last beat is accepted (Input stream).
+Beats of a long row beyond ``SRC_WIDTH / 2`` are dropped and the row pulses
 ``err_input`` at its ``tlast``. A first beat of a frame inside a row discards that partial row,
 closes the frame and pulses ``err_input``. The first beat of a packet inside a row also
 discards the partial row and closes the frame, but pulses no error, because a packet may
 legitimately cut a frame short. Pixel beats that arrive while no frame is open are
 accepted and dropped, and pulse ``err_input`` once for each ``tlast`` among them. Each cause of
-``err_input`` gives exactly one pulse, within eight cycles of the beat that causes it (for a
-held beat, of the cycle in which it reaches the block). A frame start inside row 0 of a frame
-with no stored row therefore gives two pulses, one for the partial row and one for the empty
-frame.
+``err_input`` gives exactly one pulse, within eight cycles of the beat that causes it (for a beat
+that waits inside the block, of the cycle in which it takes effect). Pulses of two causes can fall
+in consecutive cycles, so ``err_input`` can stay high for several cycles, one for each cause. A
+frame start inside row 0 of a frame with no stored row therefore gives two pulses, one for the
+partial row and one for the empty frame.
 
 A row counts as complete for a strobe if its last beat (or, for a short row, its last padding
 cycle) was accepted at least two cycles before the cycle in which the strobe is seen. A row whose
@@ -414,32 +426,34 @@ last beat is accepted in the cycle before the strobe is not complete for it.
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-A packet's register writes take one cycle each and are never held, except ``KERNEL_DATA``
-writes. A ``KERNEL_DATA`` write, of either half, is accepted, but it is not carried out, and the
-beats after it are held with ``s_axis_tready`` low, until the pending bank holds no frame and no
-output frame is in progress, ready or unready (an output frame is in progress from the strobe that
-starts it to the last pixel of its last line). While the write waits, output frames take the
-pending bank as usual, and no frame can enter it, because the next first beat follows the write in
-the stream. A kernel write is therefore carried out only after every frame whose first beat came
-before the packet has been taken by an output frame, or discarded, and that output frame has
-ended; frames whose first beat follows the packet use the new entries. A write released just as
+A packet's register writes take one cycle each and are never held, except ``KERNEL_DATA`` writes.
+The second write of a packet can still wait one cycle, where one of the drops of ``s_axis_tready``
+that Input stream lists follows the packet's first beat. A ``KERNEL_DATA`` write, of either half,
+is accepted, but it is not carried out, and the beats after it wait, until the pending bank holds
+no frame and no output frame is in progress, ready or unready (an output frame is in progress from
+the strobe that starts it to the last pixel of its last line). While the write waits, output frames
+take the pending bank as usual, and no frame can enter it, because the next first beat follows the
+write in the stream. A kernel write is therefore carried out only after every frame whose first
+beat came before the packet has been taken by an output frame, or discarded, and that output frame
+has ended; frames whose first beat follows the packet use the new entries. A write released just as
 the strobe of a new output frame arrives may still be carried out in the first cycles after that
-strobe; that frame is unready, since the pending bank is empty, and its black lines read no
-kernel. The first beat of a packet closes the open frame.
+strobe; that frame is unready, since the pending bank is empty, and its black lines read no kernel.
+The first beat of a packet closes the open frame.
 
-The first beat of a frame is accepted, but the frame does not open, and the beats after it are
-held with ``s_axis_tready`` low, while the pending bank holds a frame that no output frame has
-taken yet. The frame before it closes when the beat is accepted.
+The first beat of a frame is accepted, but the frame does not open, and the beats after it wait
+while the pending bank holds a frame that no output frame has taken yet. The frame before it
+closes when the beat is accepted.
 
 Output frames and lines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing generator sends one strobe for each active line and none in vertical blanking. A
 strobe is a cycle in which ``vtg_line_start`` is seen high after a cycle in which it was seen
-low. For each strobe the block measures the gap since the strobe before it, in cycles,
-saturating at 2^20 - 1. A strobe starts an output frame when its gap G and the gap before it
-G' satisfy 2G > 3G'. The first two strobes after reset never start a frame, because they have no
-G'.
+low. If ``vtg_line_start`` is high as a reset ends, a strobe is seen at the first edge after the
+two reset cycles. For each strobe the block measures the gap since the strobe before it, in
+cycles, saturating at 2^20 - 1. A strobe starts an output frame when its gap G and the gap
+before it G' satisfy 2G > 3G'. The first two strobes after reset never start a frame, because
+they have no G'.
 
 An output frame takes the pending bank if it holds a frame, and the frame then leaves the
 pending bank. If the pending bank is empty the frame is unready: it keeps the output side's
@@ -447,19 +461,20 @@ previous settings and all its lines are black. An output frame ends after ``OUT_
 or when the next output frame starts. Strobes after the last line of a frame and before the next
 frame start send nothing and flag nothing.
 
-Inside an output frame each strobe sends the next line, unless a line is being sent, from its
-strobe to its last pixel. Such a strobe is ignored and pulses ``err_strobe`` two cycles after it
-is seen. Line ``y`` sits at row position
-``ORIGIN_Y * 65536 + FRAC_Y + y * STEP_Y``, so its row ``n`` is that value shifted right by 16,
-and it reads rows ``n - 1`` to ``n + 2``, each clamped to the frame. The line is sent with image
-data if the frame has closed, or if the row ``min(n + 2, SRC_HEIGHT - 1)`` is complete for the
-strobe. Otherwise it is sent black and ``err_underrun`` pulses with its first pixel.
+Below, ``s`` is the edge at which the strobe in question is seen. Inside an output frame each
+strobe sends the next line, unless a line is being sent, which is from edge ``s`` of the line's
+strobe to edge ``s + 20 + OUT_WIDTH``, the edge after its last pixel. A strobe seen while a line
+is being sent is ignored, and ``err_strobe`` is set at ``s + 1`` of that strobe. Line ``y`` sits
+at row position ``ORIGIN_Y * 65536 + FRAC_Y + y * STEP_Y``, so its row ``n`` is that value
+shifted right by 16, and it reads rows ``n - 1`` to ``n + 2``, each clamped to the frame. The
+line is sent with image data if the frame has closed, or if the row
+``min(n + 2, SRC_HEIGHT - 1)`` is complete for the strobe. Otherwise it is sent black and
+``err_underrun`` pulses with its first pixel.
 
-The first pixel of a line leaves a fixed number of cycles after its strobe is seen, at most 24
-and the same for every line, ratio, crop and frame. Pixels follow one in each cycle. The 180 MHz
-grade (release 2.0) keeps the same number as 1.3, so every edge that this document counts from a
-strobe, the ignored strobe's ``err_strobe``, the freeing of slots and TREADY after a freed slot
-included, falls on the same cycle in both.
+The first pixel of a line is set at edge ``s + 20`` and its last at ``s + 19 + OUT_WIDTH``, the
+same for every line, ratio, crop and frame. The 180 MHz grade (release 2.0) keeps the edges of
+1.3, so every edge that this document counts from a strobe, the ignored strobe's ``err_strobe``,
+the freeing of slots and TREADY after a freed slot included, falls on the same cycle in both.
 
 Ordering
 --------
