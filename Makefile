@@ -648,11 +648,12 @@ $(TAPEOUT_REPORTS)/spares.png: $(TAPEOUT_BUILD)/6_final.odb flow/spare_picture.p
 	python3 flow/spare_picture.py --def $(TAPEOUT_BUILD)/6_final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
 	  --map $(TAPEOUT_REPORTS)/spare_map.txt --out $@
 
-# Release 1.3, a metal-only revision of the filled 1.2 database. Its patches in eco/1.3 apply to a
-# copy of the sources of its own after the four 1.1 patches, which the 1.1 copy alone takes.
+# Release 1.3, a metal-only revision of the filled 1.2 database. Its patches in eco/1.3, then those
+# of eco/1.3/fix, apply to a copy of the sources of its own after the four 1.1 patches, which the
+# 1.1 copy alone takes. The grade's copy takes them as well.
 REVISION_BUILD   := build/$(DESIGN)_1_3
 REVISION_SRC     := $(REVISION_BUILD)/src
-REVISION_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+REVISION_PATCHES := $(sort $(wildcard eco/1.3/*.patch)) $(sort $(wildcard eco/1.3/fix/*.patch))
 REVISION_RTL     := $(subst $(ECO_SRC)/,$(REVISION_SRC)/,$(ECO_RTL))
 REVISION_LOGS    := $(REVISION_BUILD)/logs
 REVISION_REPORTS := $(REVISION_BUILD)/reports
