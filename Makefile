@@ -701,8 +701,9 @@ revision-equivalence: $(REVISION_BUILD)/revision_1_edit.v $(REVISION_BUILD)/synt
 # The touched nets are routed in a scratch design in which every other wire is held as a special
 # wire, and their wires are spliced into the edited DEF. The strobe's wire keeps all but its stub at
 # the pin, and the inverted range keeps all but one Metal4 stretch, which are routed again with the
-# new pins.
-REVISION_LAYERS := Metal2-Metal4
+# new pins. Several nets that the reset and kernel hold changes touch ran on Metal5, so the
+# revision routes on Metal2 to Metal5 and holds TopMetal1, TopMetal2 and their vias.
+REVISION_LAYERS := Metal2-Metal5
 REVISION_KEEP   := strobe_buffered:vtg_line_start:pin=vtg_line_start eco__000893_:eco__000893_:near=spare_16_4_aoi0
 REVISION_SPLICE  = --edit $(REVISION_BUILD)/revision_1_edit.def --start $(TAPEOUT_BUILD)/6_final.def \
   --nets $(REVISION_REPORTS)/revision_nets.txt --tech-lef $(TECH_LEF) $(foreach keep,$(REVISION_KEEP),--keep $(keep))
@@ -744,7 +745,7 @@ revision-checks: $(REVISION_BUILD)/6_final.odb
 
 # the layers on which the 1.3 GDS differs from the 1.2 GDS, which are the revision's masks; the
 # held ones must not differ
-REVISION_HELD := Metal5 TopMetal1 TopMetal2 Via4 TopVia1 TopVia2
+REVISION_HELD := TopMetal1 TopMetal2 TopVia1 TopVia2
 REVISION_HELD_LIST := $(shell echo $(REVISION_HELD) | tr ' ' ,)
 .PHONY: revision-masks revision-views revision-release-views revision-read-views revision-read-signoff
 revision-masks: $(REVISION_BUILD)/6_final.odb $(TAPEOUT_BUILD)/6_final.odb flow/mask_diff.py

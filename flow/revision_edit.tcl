@@ -22,6 +22,22 @@ proc um {value} { expr {$value / double($::dbu)} }
 # Change 2. The strobe pin drives a size-1 spare inverter of the group nearest to it, which drives
 # that group's clock leaf inverter (sg13g2_inv_4, 1.2 pF), which drives the strobe's wire to its
 # repair buffer and antenna diode.
+#
+# Change 3. A held kernel write waits for a ready output frame or a line in progress, not for an
+# unready frame. The o21ai _088293_ takes the output side's busy flag on pin A2, which was the
+# buffered frame_active; it now takes (frame_active and frame_ready) or busy from two spare nand2.
+# The line counter's nonzero flag _045932_ comes late from a weak gate, so busy is formed again
+# beside the two halves of its decode (_024639_, bits 7 to 0 not all zero, and _045931_, bits 11
+# to 8 all zero) and a clock leaf inverter carries it to the nand2.
+#
+# Change 4. The reset synchronizer samples vrst_n on both edges: its first stage takes the reset
+# on D instead of the tie, and both stages take the tie on RESET_B. The first stage's output, as
+# port_enable, gates the next value of every output register, so that each output takes its reset
+# value at the edge after which rst_n falls. Two clock leaf inverters carry it west to east. The
+# ready's own path has little slack, so port_enable gates the loader term _048236_ (not loading, or
+# the loader's last write), which alone holds the ready low and has 3 ns of slack, through a spare
+# nand2 and inverter. The valid flag of the video out registers passes a spare nand2 and inverter
+# before its fanout buffer, and the two error registers get a spare inverter and nor2 each.
 set edits {
   spare_16_4_aoi0  A1 {u_blend.black\[8\]}
   spare_16_4_aoi0  A2 eco__000893_
@@ -34,11 +50,71 @@ set edits {
   spare_16_3_leaf0 Y  strobe_buffered
   rebuffer2442     A  strobe_buffered
   ANTENNA_2        A  strobe_buffered
+  spare_5_1_inv1   A  _024639_
+  spare_5_1_inv1   Y  line_low_zero
+  spare_5_1_nand1  A  line_low_zero
+  spare_5_1_nand1  B  _045931_
+  spare_5_1_nand1  Y  line_busy
+  spare_5_1_leaf0  A  line_busy
+  spare_5_1_leaf0  Y  line_idle
+  spare_3_2_nand0  A  net19774
+  spare_3_2_nand0  B  {u_line_buffer.frame_ready}
+  spare_3_2_nand0  Y  ready_frame_n
+  spare_3_2_nand1  A  ready_frame_n
+  spare_3_2_nand1  B  line_idle
+  spare_3_2_nand1  Y  output_busy
+  _088293_         A2 output_busy
+  {u_reset_sync.stages\[0\]$_DFF_PN0_} D       net17546
+  {u_reset_sync.stages\[0\]$_DFF_PN0_} RESET_B _088070_
+  {u_reset_sync.stages\[1\]$_DFF_PN0_} RESET_B _088070_
+  spare_3_3_leaf0  A  {u_reset_sync.stages\[0\]}
+  spare_3_3_leaf0  Y  port_enable_n
+  spare_9_3_leaf0  A  port_enable_n
+  spare_9_3_leaf0  Y  port_enable_east
+  spare_3_3_nand0  A  _048236_
+  spare_3_3_nand0  B  {u_reset_sync.stages\[0\]}
+  spare_3_3_nand0  Y  loader_free_n
+  spare_3_3_inv0   A  loader_free_n
+  spare_3_3_inv0   Y  loader_free_enabled
+  eco_174699_      B  loader_free_enabled
+  spare_5_3_inv0   A  {u_input.err_input}
+  spare_5_3_inv0   Y  input_error_n
+  spare_5_3_nor0   A  input_error_n
+  spare_5_3_nor0   B  port_enable_n
+  spare_5_3_nor0   Y  input_error_enabled
+  {err_input$_DFF_PN0_} D input_error_enabled
+  spare_5_1_inv0   A  _060303_
+  spare_5_1_inv0   Y  strobe_error_n
+  spare_5_1_nor0   A  strobe_error_n
+  spare_5_1_nor0   B  port_enable_n
+  spare_5_1_nor0   Y  strobe_error_enabled
+  {u_line_buffer.err_strobe$_DFF_PN0_} D strobe_error_enabled
+  spare_16_3_nand0 A  {u_blend.valid\[8\]}
+  spare_16_3_nand0 B  port_enable_east
+  spare_16_3_nand0 Y  sending_n
+  spare_16_3_inv1  A  sending_n
+  spare_16_3_inv1  Y  sending
+  fanout16857      A  sending
 }
 set functions {
   spare_16_4_aoi0  "valid input of u_blend.m_axis_tdata[4]: valid and not (black and full range)"
   spare_16_3_inv0  "vtg_line_start pin load, strobe inverted"
   spare_16_3_leaf0 "drives the strobe wire to line_start"
+  spare_5_1_inv1   "kernel write hold: busy_count[7:0] zero"
+  spare_5_1_nand1  "kernel write hold: busy, busy_count nonzero"
+  spare_5_1_leaf0  "kernel write hold: busy inverted, to group 3_2"
+  spare_3_2_nand0  "kernel write hold: not (frame_active and frame_ready)"
+  spare_3_2_nand1  "kernel write hold: output_busy to _088293_"
+  spare_3_3_leaf0  "port_enable inverted, from the reset synchronizer's first stage"
+  spare_9_3_leaf0  "port_enable to the video out registers"
+  spare_3_3_nand0  "s_axis_tready next value: loader term and port_enable, inverted"
+  spare_3_3_inv0   "s_axis_tready next value: loader term and port_enable"
+  spare_5_3_inv0   "err_input next value inverted"
+  spare_5_3_nor0   "err_input next value and port_enable"
+  spare_5_1_inv0   "err_strobe next value inverted"
+  spare_5_1_nor0   "err_strobe next value and port_enable"
+  spare_16_3_nand0 "valid of the video out registers and port_enable, inverted"
+  spare_16_3_inv1  "valid of the video out registers and port_enable"
 }
 
 # the 1.2 nets that the edit reads, checked before any change: the gate and the flip-flops that
@@ -66,6 +142,16 @@ foreach {net_name register polarity} {
   {u_blend.black\[8\]} {u_blend.black\[8\]$_DFF_PN0_} 0
   eco__000893_ {u_config.out_output_range$_DFF_PN0_} 1
   _000843_ {u_blend.valid\[8\]$_DFF_PN0_} 1
+  net19774 {u_line_buffer.frame_active$_DFFE_PN0P_} 0
+  {u_line_buffer.frame_ready} {u_line_buffer.frame_ready$_DFFE_PN0P_} 0
+  {u_reset_sync.stages\[0\]} {u_reset_sync.stages\[0\]$_DFF_PN0_} 0
+  {u_input.err_input} {u_input.err_input$_DFF_PN0_} 0
+  {u_blend.valid\[8\]} {u_blend.valid\[8\]$_DFF_PN0_} 0
+  _088070_ _175297_ 0
+  _024639_ _111866_ 0
+  _045931_ _133158_ 0
+  _060303_ _147530_ 0
+  _048236_ _135463_ 0
 } {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "revision: no net $net_name in the start database" }
@@ -78,6 +164,26 @@ set gate [$block findInst eco_158762_]
 set register_input [[[$block findInst {u_blend.m_axis_tdata\[4\]$_DFF_PN0_}] findITerm D] getNet]
 if {[source_register $register_input] ne [list eco_158762_ 0] || [[$gate getMaster] getName] ne "sg13g2_and2_2"} {
   error "revision: u_blend.m_axis_tdata\[4\] is not driven through buffers by the and2 eco_158762_"
+}
+
+# the pins that the edit moves off 1.2 nets, on the nets that it expects
+foreach {inst_name pin net_name} {
+  _088293_ A2 net19774
+  {u_reset_sync.stages\[0\]$_DFF_PN0_} D _088070_
+  {u_reset_sync.stages\[0\]$_DFF_PN0_} RESET_B net17546
+  {u_reset_sync.stages\[1\]$_DFF_PN0_} RESET_B net17546
+  {u_reset_sync.u_bypass} A1 net17546
+  eco_174699_ B _048236_
+  {err_input$_DFF_PN0_} D {u_input.err_input}
+  {u_line_buffer.err_strobe$_DFF_PN0_} D _060303_
+  fanout16857 A {u_blend.valid\[8\]}
+} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "revision: no cell $inst_name in the start database" }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    error "revision: $inst_name/$pin is not on $net_name"
+  }
 }
 
 # the edit, with the used spares' dont_touch marks cleared around it

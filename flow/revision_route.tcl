@@ -9,7 +9,7 @@ read_def $::env(REVISION_SCRATCH)
 set build $::env(REVISION_BUILD)
 set reports $::env(REVISION_REPORTS)
 
-# Metal5 and above are held masks, so the revision routes on Metal1 to Metal4 alone.
+# TopMetal1 and TopMetal2 are held masks, so the revision routes below them.
 set_routing_layers -signal $::env(REVISION_LAYERS)
 global_route -verbose
 detailed_route -output_drc $reports/revision_route_drc.rpt -verbose 1 \

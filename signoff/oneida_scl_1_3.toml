@@ -82,12 +82,12 @@ load_ff = 50
 name = ["*.u_macro/A_DOUT*"]
 reason = "the SRAM view's A_DOUT limit of 6.4e-14 pF is 64 fF written in farads, and no load meets it"
 
-# the only asynchronous input: the reset is asserted at once and released through two stages
+# the only asynchronous input: the reset, asserted and released through two stages
 [[crossing]]
 scheme = "reset"
 from = ["vrst_n"]
 to = ["u_reset_sync.stages"]
-reason = "vrst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+reason = "vrst_n is sampled on both its edges by the two-stage reset synchronizer, whose first stage also holds the port registers' next values at their reset values a cycle before the second stage asserts rst_n"
 
 # scan multiplexers and chains are added in layout, compared with scan_en low
 [[inserted]]
@@ -899,15 +899,15 @@ sources.VSS = [
 ]
 
 # release 1.3, a metal-only revision of the filled 1.2 database: no cell added, removed, moved or
-# resized, fill included, and Metal5, TopMetal1, TopMetal2 and their vias held as they are
+# resized, fill included, and TopMetal1, TopMetal2 and their vias held as they are
 [frozen]
 start = "build/oneida_scl_1_2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 
-# Bounds from the stage's trial: three spares used, no cell added, removed, moved or resized, 11
-# nets touched (the five whose pins change, three new ones and three spare tie nets). The margin of
-# four covers a count that also takes the nets whose driver moved to a new net.
+# Bounds from the stage's trial: 18 spares used, no cell added, removed, moved or resized, 48 nets
+# touched (those whose pins change, the new ones and the spare tie nets). The margin of four covers
+# a count that also takes the nets whose driver moved to a new net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -926,7 +926,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 52
 
 # the clock as release 1.2 left it
 [[goal]]
