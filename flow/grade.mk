@@ -5,10 +5,21 @@
 # a capture setup of 0.325 ns leave 5.5555 - 0.185 ns too little, so each macro is clocked about
 # 0.75 ns ahead of its capture registers; the fast-corner hold bounds of 1.67 and 1.70 ns and the
 # input pins' setup bound it from above. The window takes the tree's nearest net: with the 01 patch
-# no net gave the luma kernel table a lead inside 0.65 to 0.85 ns (0.539 or 0.886 were nearest).
+# no net gave the luma kernel table a lead inside 0.65 to 0.85 ns (0.539 or 0.886 were nearest),
+# and with the reset and kernel hold fix none gave luma slot 0 one from 0.6 ns (0.589 was nearest).
+# The floor lies above the line slots' least lead below. The kernel tables' least lead of 0.60 ns is
+# judged after routing, which raises every lead.
 MACRO_CLOCK_LEAD := 0.75
-MACRO_CLOCK_LEAD_MIN := 0.6
+MACRO_CLOCK_LEAD_MIN := 0.55
 MACRO_CLOCK_LEAD_MAX := 0.95
+
+# Lead windows at 5.5555 ns by the specification's formulas. The line slots' input paths take at
+# most 3.76 ns with the pin's setup in the grade's layout (make grade-macro-inputs), so their
+# budget is 3.9 ns rather than the 162 MHz layout's 4.6 ns; the kernel tables keep 3.0 ns.
+SLOT_LEAD_LEAST := 0.49
+SLOT_LEAD_MOST := 1.42
+KERNEL_LEAD_LEAST := 0.60
+KERNEL_LEAD_MOST := 2.32
 
 # The trial's global route overflowed by one or two vertical tracks in the 112 um channel between
 # the middle macro pairs, where every route between the two halves of the die crosses the macro
