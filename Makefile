@@ -895,13 +895,6 @@ grade-read-signoff: grade-views
 	  -o $(GRADE_BUILD)/6_final.odb
 
 # each SRAM's worst read and input slack in sign-off's netlist and parasitics, for the run record
-# each SRAM's worst input path with the pin's setup on the grade's final layout, from which its
-# input budget is set (flow/grade.mk)
-.PHONY: grade-macro-inputs
-grade-macro-inputs: grade-finish
-	$(MAKE) run SCRIPT=flow/macro_inputs.tcl $(GRADE_FLOW)
-	cat $(GRADE_REPORTS)/macro_inputs.txt
-
 .PHONY: grade-macro-slack
 grade-macro-slack:
 	for corner in slow fast; do \

@@ -115,12 +115,29 @@ proc report_macro_paths {file} {
   close $report
 }
 
+# a macro's worst input path at the slow corner, from the launching register's clock pin through its
+# logic to the macro pin, with the pin's setup
+proc macro_input_path {macro} {
+  set pins [get_pins [list $macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN $macro/A_BM*]]
+  with_output_to_variable text { report_checks -path_delay max -corner slow -to $pins -format full_clock -digits 3 }
+  if {![regexp {([0-9.]+) [\^v] \S+/CLK \(} $text -> launch]
+      || ![regexp {([0-9.]+)\s+data arrival time} $text -> arrival]
+      || ![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library setup time} $text -> setup]
+      || ![regexp {[0-9.]+ [\^v] (\S+) \(RM_IHPSG13} $text -> pin]} {
+    error "macro inputs: no register-to-pin path of $macro read from the report"
+  }
+  return [list $pin $launch $arrival [expr {-$setup}] [expr {$arrival - $launch - $setup}]]
+}
+
 # Each macro's clock lead against the window of its type, at the slow corner for setup and the fast
 # corner for hold: the earliest capture register sets the read lead, the latest register that
-# launches an address, data or enable input sets the input lead.
+# launches an address, data or enable input sets the input lead. The most lead rests on the input
+# budget; where the configuration gives "path" for it (the grade), each macro's own worst input path
+# with its setup is that budget, and otherwise the path is only reported.
 proc judge_macro_leads {file} {
   set report [open $file w]
-  puts $report [format "%-40s %-5s %7s %7s %7s %7s %7s %7s %s" macro type read least input most hold most verdict]
+  puts $report [format "%-40s %-5s %7s %7s %7s %7s %7s %7s %7s %s" macro type read least input most hold most \
+    path verdict]
   set outside 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::clock_block getInsts]] {
     if {![[$inst getMaster] isBlock]} continue
@@ -153,10 +170,15 @@ proc judge_macro_leads {file} {
     set least $::env(${type}_LEAD_LEAST)
     set most $::env(${type}_LEAD_MOST)
     set hold_most $::env(${type}_LEAD_HOLD)
+    set path [lindex [macro_input_path $macro] end]
+    if {$most eq "path"} {
+      set most [expr {[get_property [get_clocks vclk] period] - $::env(LEAD_MOST_RESERVE) - $path}]
+    }
     set inside [expr {$read >= $least && $input <= $most && $hold <= $hold_most}]
     if {!$inside} { incr outside }
-    puts $report [format "%-40s %-5s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %s" $macro [string tolower $type] \
-      $read $least $input $most $hold $hold_most [expr {$inside ? "inside" : "OUTSIDE"}]]
+    puts $report [format "%-40s %-5s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %s" $macro \
+      [string tolower $type] $read $least $input $most $hold $hold_most $path \
+      [expr {$inside ? "inside" : "OUTSIDE"}]]
   }
   close $report
   return $outside

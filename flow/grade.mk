@@ -13,13 +13,17 @@ MACRO_CLOCK_LEAD := 0.75
 MACRO_CLOCK_LEAD_MIN := 0.55
 MACRO_CLOCK_LEAD_MAX := 0.95
 
-# Lead windows at 5.5555 ns by the specification's formulas. The line slots' input paths take at
-# most 3.76 ns with the pin's setup in the grade's layout (make grade-macro-inputs), so their
-# budget is 3.9 ns rather than the 162 MHz layout's 4.6 ns; the kernel tables keep 3.0 ns.
-SLOT_LEAD_LEAST := 0.49
-SLOT_LEAD_MOST := 1.42
+# Lead windows at 5.5555 ns by the specification's formulas, the least ones rounded up. The most
+# lead of each macro comes from its own worst input path with the pin's setup, measured at each
+# judgement (the path column of reports/*_macro_leads.txt), as T - 0.185 - path - 0.05: one budget
+# for the line slots does not hold across layouts, since one layout's slots took 2.8 to 3.8 ns
+# and the next one's up to 4.27 ns at routing, with the largest leads on the shortest paths.
+SLOT_LEAD_LEAST := 0.50
+SLOT_LEAD_MOST := path
 KERNEL_LEAD_LEAST := 0.60
-KERNEL_LEAD_MOST := 2.32
+KERNEL_LEAD_MOST := path
+LEAD_MOST_RESERVE := 0.235
+export LEAD_MOST_RESERVE
 
 # The trial's global route overflowed by one or two vertical tracks in the 112 um channel between
 # the middle macro pairs, where every route between the two halves of the die crosses the macro

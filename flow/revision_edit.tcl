@@ -31,9 +31,11 @@ proc um {value} { expr {$value / double($::dbu)} }
 # to 8 all zero) and a clock leaf inverter carries it to the nand2.
 #
 # Change 4. The reset synchronizer samples vrst_n on both edges: its first stage takes the reset
-# on D instead of the tie, and both stages take the tie on RESET_B. The first stage's output, as
-# port_enable, gates the next value of every output register, so that each output takes its reset
-# value at the edge after which rst_n falls. Two clock leaf inverters carry it west to east. The
+# on D instead of the tie, and both stages take the tie on RESET_B. The second stage's output, as
+# port_enable, gates the next value of every output register, and a spare flip-flop beside it, hung
+# on the tree's leaf net clknet_leaf_109_vclk (7 sinks before, under the limit of 8), delays it by
+# one edge into the bypass multiplexer as rst_n, so that each output takes its reset value at the
+# edge after which rst_n falls. Two clock leaf inverters carry port_enable west to east. The
 # ready's own path has little slack, so port_enable gates the loader term _048236_ (not loading, or
 # the loader's last write), which alone holds the ready low and has 3 ns of slack, through a spare
 # nand2 and inverter. The valid flag of the video out registers passes a spare nand2 and inverter
@@ -67,12 +69,17 @@ set edits {
   {u_reset_sync.stages\[0\]$_DFF_PN0_} D       net17546
   {u_reset_sync.stages\[0\]$_DFF_PN0_} RESET_B _088070_
   {u_reset_sync.stages\[1\]$_DFF_PN0_} RESET_B _088070_
-  spare_3_3_leaf0  A  {u_reset_sync.stages\[0\]}
+  spare_3_3_flop0  CLK     clknet_leaf_109_vclk
+  spare_3_3_flop0  RESET_B _088070_
+  spare_3_3_flop0  D       {u_reset_sync.stages\[1\]}
+  spare_3_3_flop0  Q       clear_stage
+  {u_reset_sync.u_bypass} A0 clear_stage
+  spare_3_3_leaf0  A  {u_reset_sync.stages\[1\]}
   spare_3_3_leaf0  Y  port_enable_n
   spare_9_3_leaf0  A  port_enable_n
   spare_9_3_leaf0  Y  port_enable_east
   spare_3_3_nand0  A  _048236_
-  spare_3_3_nand0  B  {u_reset_sync.stages\[0\]}
+  spare_3_3_nand0  B  {u_reset_sync.stages\[1\]}
   spare_3_3_nand0  Y  loader_free_n
   spare_3_3_inv0   A  loader_free_n
   spare_3_3_inv0   Y  loader_free_enabled
@@ -105,7 +112,8 @@ set functions {
   spare_5_1_leaf0  "kernel write hold: busy inverted, to group 3_2"
   spare_3_2_nand0  "kernel write hold: not (frame_active and frame_ready)"
   spare_3_2_nand1  "kernel write hold: output_busy to _088293_"
-  spare_3_3_leaf0  "port_enable inverted, from the reset synchronizer's first stage"
+  spare_3_3_flop0  "reset synchronizer's clear stage: rst_n one edge after port_enable"
+  spare_3_3_leaf0  "port_enable inverted, from the reset synchronizer's second stage"
   spare_9_3_leaf0  "port_enable to the video out registers"
   spare_3_3_nand0  "s_axis_tready next value: loader term and port_enable, inverted"
   spare_3_3_inv0   "s_axis_tready next value: loader term and port_enable"
@@ -144,7 +152,7 @@ foreach {net_name register polarity} {
   _000843_ {u_blend.valid\[8\]$_DFF_PN0_} 1
   net19774 {u_line_buffer.frame_active$_DFFE_PN0P_} 0
   {u_line_buffer.frame_ready} {u_line_buffer.frame_ready$_DFFE_PN0P_} 0
-  {u_reset_sync.stages\[0\]} {u_reset_sync.stages\[0\]$_DFF_PN0_} 0
+  {u_reset_sync.stages\[1\]} {u_reset_sync.stages\[1\]$_DFF_PN0_} 0
   {u_input.err_input} {u_input.err_input$_DFF_PN0_} 0
   {u_blend.valid\[8\]} {u_blend.valid\[8\]$_DFF_PN0_} 0
   _088070_ _175297_ 0
@@ -173,6 +181,7 @@ foreach {inst_name pin net_name} {
   {u_reset_sync.stages\[0\]$_DFF_PN0_} RESET_B net17546
   {u_reset_sync.stages\[1\]$_DFF_PN0_} RESET_B net17546
   {u_reset_sync.u_bypass} A1 net17546
+  {u_reset_sync.u_bypass} A0 {u_reset_sync.stages\[1\]}
   eco_174699_ B _048236_
   {err_input$_DFF_PN0_} D {u_input.err_input}
   {u_line_buffer.err_strobe$_DFF_PN0_} D _060303_

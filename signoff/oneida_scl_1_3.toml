@@ -904,8 +904,13 @@ sources.VSS = [
 start = "build/oneida_scl_1_2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+except = [
+  # the reset synchronizer's clear stage, a spare flip-flop hung on the tree's leaf net beside it
+  "spare_3_3_flop0",
+]
+reason = "the reset fix of 1.3 uses spare flip-flop spare_3_3_flop0 as the stage that delays the synchronized reset by one edge into rst_n, and its clock pin moves from its group's tie to clknet_leaf_109_vclk, as flow/revision_edit.tcl reports in revision_edit.txt and spare_map.txt"
 
-# Bounds from the stage's trial: 18 spares used, no cell added, removed, moved or resized, 48 nets
+# Bounds from the stage's trial: 19 spares used, no cell added, removed, moved or resized, 51 nets
 # touched (those whose pins change, the new ones and the spare tie nets). The margin of four covers
 # a count that also takes the nets whose driver moved to a new net.
 [[goal]]
@@ -926,7 +931,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 55
 
 # the clock as release 1.2 left it
 [[goal]]

@@ -136,15 +136,15 @@
    end
  
 -  assign output_busy = frame_active;
-+  // An unready frame sends black lines and reads no kernel, so kernel writes wait only for a
-+  // ready frame and for a line still in the filters.
++  // Kernel writes wait for a ready frame and for any line in the filters, black lines included,
++  // and go ahead between the lines of an unready frame.
 +  assign output_busy = (frame_active && frame_ready) || busy;
  
    // frame roles and slot table
    logic              input_taken;
 --- a/rtl/scl_reset_sync.sv
 +++ b/rtl/scl_reset_sync.sv
-@@ -2,19 +2,22 @@
+@@ -2,23 +2,31 @@
    input  logic clk,
    input  logic async_rst_n,
    input  logic scan_mode,
@@ -154,6 +154,7 @@
  );
  
    logic [1:0] stages;
++  logic       clear_stage;
  
 -  always_ff @(posedge clk or negedge async_rst_n) begin
 -    if (!async_rst_n) begin
@@ -164,13 +165,22 @@
 +  // Both edges of the reset pass the two stages, so the registers enter reset in step with clk.
 +  always_ff @(posedge clk) begin
 +    stages <= {stages[0], async_rst_n};
++  end
++
++  // The synchronized reset holds the port registers' next values at their reset values, and one
++  // edge later clears every register through rst_n, so that the outputs change only at edges and
++  // the rest enters reset right after them.
++  assign port_enable = stages[1];
++
++  always_ff @(posedge clk) begin
++    clear_stage <= stages[1];
    end
  
-+  // The port registers load their reset values at the edge after which rst_n falls, so every
-+  // output changes in step with clk. The first stage has nearly a cycle to settle before they
-+  // sample it, and a late settling can only clear the ports one cycle before the rest.
-+  assign port_enable = stages[0];
-+
    // The scan bypass is one multiplexer cell, because a choice built of gates can glitch the reset
    // when scan_mode and an input change together.
    sg13g2_mux2_1 u_bypass (
+-    .A0 (stages[1]),
++    .A0 (clear_stage),
+     .A1 (async_rst_n),
+     .S  (scan_mode),
+     .X  (rst_n)

@@ -15,7 +15,7 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
          dma_queue.push_back(item);
 +      end else if (word == "Q") begin
 +        count = $sscanf(text, "%s %d", word, first);
-+        if (count != 2 || first < 1) begin
++        if (count != 2 || first < 2) begin
 +          abandon($sformatf("%s:%0d: bad Q line", path, number));
 +        end
 +        item.kind = KIND_TRAFFIC_RESET;
@@ -68,12 +68,14 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
            end
            break;
          end
-@@ -1246,7 +1267,10 @@
+@@ -1245,8 +1266,11 @@
+   endtask
  
    // one cycle, seen at the pins
-   int  release_cycle = 2;
+-  int  release_cycle = 2;
++  int  release_cycle = 3;
 +  int  reset_fall = -RESET_LEAD;
-+  int  loader_end = 2 + LOADER_CYCLES;
++  int  loader_end = 3 + LOADER_CYCLES;
    int  reset_low_cycles = 0;
 +  int  beats_lost = 0;
    bit  ready_previous = 1'b0;
@@ -92,8 +94,8 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
      end
  
 -    // the first low cycle still shows the outputs of the edge before it
-+    // The block samples vrst_n at rising edges. It runs on through the first edge that sees it low
-+    // and its ports load their reset values at the second, which the third low cycle shows.
++    // The block samples vrst_n at rising edges. It runs on through the first two edges after vrst_n
++    // falls and its ports load their reset values at the third, which the fourth cycle shows.
      if (!vrst_n) begin
 -      if (reset_low_cycles > 0) begin
 -        check_reset_outputs();
@@ -101,11 +103,11 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
 +        reset_fall = cycle;
        end
        reset_low_cycles++;
-+      release_cycle = cycle + 3;
++      release_cycle = cycle + 4;
 +    end else begin
 +      reset_low_cycles = 0;
 +    end
-+    entering_reset = cycle < reset_fall + 2;
++    entering_reset = cycle < reset_fall + 3;
 +    if (cycle < release_cycle && !entering_reset) begin
 +      check_reset_outputs();
        reset_model();
@@ -122,8 +124,9 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
      end
 -    reset_low_cycles = 0;
  
-     // the synchronizer holds every register through the second edge after release
+-    // the synchronizer holds every register through the second edge after release
 -    if (cycle <= release_cycle) begin
++    // the synchronizer holds every register through the third edge after release
 +    if (cycle == release_cycle) begin
        check_reset_outputs();
      end
@@ -155,19 +158,23 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
        beat.cycle = cycle;
        beat.tuser = s_axis_tuser;
        beat.tlast = s_axis_tlast;
-@@ -1335,8 +1368,9 @@
+@@ -1335,9 +1368,13 @@
      settle_input(cycle - 2);
      check_err_input();
  
 -    // strobe, then the pins' own cycle
 -    if (strobe) begin
-+    // strobe, then the pins' own cycle. A strobe in the two cycles before the reset takes hold is lost
-+    // with it.
++    // Strobe, then the pins' own cycle. A strobe in the three cycles before the reset takes hold starts
++    // nothing, but one at the first edge still flags err_strobe at the second while a line is busy.
 +    if (strobe && !entering_reset) begin
        take_strobe(cycle);
++    end else if (strobe && cycle == reset_fall && expected_lines.size() > 0) begin
++      strobes_ignored++;
++      expected_err_strobe.push_back(cycle + 2);
      end
  
-@@ -1433,9 +1467,9 @@
+     // every hold of the input ends by the second output frame start, so a third is a deadlock
+@@ -1433,9 +1470,9 @@
        end
      end
  
@@ -179,7 +186,7 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
      if (failures == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1445,6 +1479,23 @@
+@@ -1445,6 +1482,23 @@
      end
    endtask
  
@@ -203,7 +210,7 @@ diff -ruN a/tb/oneida_scl_tb.sv b/tb/oneida_scl_tb.sv
    initial begin
      string root;
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -1462,6 +1513,7 @@
+@@ -1462,6 +1516,7 @@
      while (!finished) begin
        @(negedge vclk);
        if (cycle >= 0) begin

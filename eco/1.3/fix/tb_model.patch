@@ -19,7 +19,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
          self.kernel_windows = []
          self.watchdog = []
          self.lost = set()
-@@ -239,6 +241,10 @@
+@@ -239,10 +241,14 @@
          first_free = None
          slack = 0
          reset_start, reset_end = -6, 0
@@ -30,6 +30,11 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
          next_show = 0
  
          # block estimate
+-        release = 2
++        release = 3
+         ready_at = READY
+         last_low = READY - 1
+         used = set()
 @@ -270,6 +276,7 @@
          stored_done = set()
          boundary_drops = set()
@@ -74,6 +79,15 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
                      position += 1
                  if shown is None and idle > 0:
                      idle -= 1
+@@ -361,7 +378,7 @@
+                 previous = RESET_OUTPUT
+                 seen = 0
+                 pad_until = -1
+-                release = reset_end + 2
++                release = reset_end + 3
+                 ready_at = reset_end + READY
+ 
+             # end of a line
 @@ -419,8 +436,10 @@
                          flight = {"strobe": t, "width": width, "end": t + LATENCY + width - 1,
                                    "source": output["source"], "output": output}
@@ -92,9 +106,9 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
                  last_low = t
                  held_estimated = shown is not None
 +
-+            # a reset in mid-traffic takes hold at the second edge, so a ready block still takes the beats
-+            # of the first two edges, which the reset loses
-+            if traffic_reset and reset_start <= t < reset_start + 2 and shown is not None and ready_before:
++            # a reset in mid-traffic takes hold at the third edge, so a ready block still takes the beats
++            # of the first three edges, which the reset loses
++            if traffic_reset and reset_start <= t < reset_start + 3 and shown is not None and ready_before:
 +                self.lost_beats.append((shown, t, info["kind"]))
 +                self.accepted[shown] = t
 +                taken = True
@@ -216,13 +230,13 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      case.input_errors = 0
  
  
-@@ -1457,6 +1550,43 @@
+@@ -1457,9 +1550,79 @@
      case.train(unready, wide, 2)
      case.intended.append(unready)
      case.unready += 2
 +
 +    # Release 1.3: vrst_n falls in line 4 while the DMA streams rows that the crop drops at full rate.
-+    # The DMA goes on through the reset, the beats of its first two edges are lost, and the rest of the
++    # The DMA goes on through the reset, the beats of its first three edges are lost, and the rest of the
 +    # frame is dropped after release before a new packet and frame. No kernel packet comes first, since
 +    # a block that held its writes for the unready frame above would then never reach the reset.
 +    values = dict(SRC_WIDTH=64, SRC_HEIGHT=40, OUT_WIDTH=64, OUT_HEIGHT=10, ORIGIN_X=5, ORIGIN_Y=1,
@@ -232,34 +246,70 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    case.packet(**values)
 +    streamed = case.frame(Picture(64, 40, 800))
 +    start = case.output(streamed, period)
-+
-+    # The DMA pauses so that its beats from there on are exact, sends eight of them, and the reset falls
-+    # with the ninth, 40 cycles into line 4.
-+    cycle = start + 4 * period + 40
-+    timeline = case.plan()
-+    position = min(case.positions[(streamed, row, pair)] for row in range(40) for pair in range(32)
-+                   if case.accepted(timeline, case.positions[(streamed, row, pair)]) >= cycle - 8 - 2 * SAFE)
-+    case.dma.insert(position, ("A", cycle - 8))
-+    case.dma.insert(position + 9, ("Q", 5))
-+    case.dma.insert(position + 9, ("#", f"reset at {cycle}, in line 4"))
-+    timeline = case.plan()
-+    beat = sum(1 for item in case.dma[:position + 9] if item[0] == "B")
-+    if timeline.accepted[beat] != cycle or not timeline.exact[beat - 1]:
-+        raise RuntimeError(f"{case.name}: no exact beat at {cycle}")
-+
-+    def traffic(timeline):
-+        if [reset for reset, end in timeline.traffic_resets] != [cycle] or len(timeline.lost_beats) != 2:
-+            return [f"resets {timeline.traffic_resets} lose {len(timeline.lost_beats)} beats"]
-+        return []
-+    case.checks.append(traffic)
++    resets = [reset_in_traffic(case, streamed, start + 4 * period + 40, 5, "line 4")]
 +
 +    values.update(SRC_HEIGHT=8, OUT_HEIGHT=6, STEP_Y=0xA000, ORIGIN_X=9)
 +    case.packet(**values)
 +    after = case.frame(Picture(64, 8, 801))
 +    case.output(after, period)
++
++    # Release 1.3: a reset of two cycles, the least the interface allows, 40 cycles into line 3 of a
++    # limited-range frame with extreme kernels, again with the DMA streaming dropped rows, and a strobe
++    # at its first edge. The frame after it writes neither OUTPUT_RANGE nor a kernel table, so it shows
++    # the full range and the loader's kernels only if the short reset cleared the whole block.
++    case.note("OUTPUT_RANGE 1 and extreme kernels, then a reset of two cycles in mid-traffic")
++    case.kernel_packet(random_table(rng, extreme=0.2), random_table(rng, extreme=0.2))
++    values = dict(SRC_WIDTH=64, SRC_HEIGHT=40, OUT_WIDTH=64, OUT_HEIGHT=10, ORIGIN_X=3, ORIGIN_Y=1,
++                  FRAC_X=0x1000, FRAC_Y=0x1800, STEP_X=0xB000, STEP_Y=0x2000)
++    case.packet(OUTPUT_RANGE=1, **values)
++    limited = case.frame(Picture(64, 40, 810))
++    start = case.output(limited, period)
++    cycle = start + 3 * period + 40
++    resets.append(reset_in_traffic(case, limited, cycle, 2, "line 3"))
++    case.strobe(cycle)
++
++    values.update(SRC_HEIGHT=8, OUT_HEIGHT=6, STEP_Y=0xA000, ORIGIN_X=7)
++    case.packet(**values)
++    recovered = case.frame(Picture(64, 8, 811))
++    case.output(recovered, period)
++
++    # each reset in mid-traffic falls on its beat and loses those of its first three edges
++    def traffic(timeline):
++        problems = []
++        if timeline.traffic_resets != [(cycle, cycle + length) for cycle, length in resets]:
++            problems.append(f"resets {timeline.traffic_resets}, intended {resets}")
++        for cycle, length in resets:
++            lost = [lost_cycle for beat, lost_cycle, kind in timeline.lost_beats if cycle <= lost_cycle < cycle + 3]
++            if lost != [cycle, cycle + 1, cycle + 2]:
++                problems.append(f"the reset at {cycle} loses the beats at {lost}")
++        if len(timeline.lost_beats) != 3 * len(resets):
++            problems.append(f"{len(timeline.lost_beats)} beats lost to {len(resets)} resets")
++        return problems
++    case.checks.append(traffic)
      case.input_errors = 0
  
  
++# The DMA sends eight beats of a frame from ten cycles before the reset, and vrst_n falls with the ninth,
++# which waits for its cycle. A row end among the eight can drop s_axis_tready for a cycle that the plan
++# does not know, so the ninth beat must not follow them at once.
++def reset_in_traffic(case, frame, cycle, length, where):
++    timeline = case.plan()
++    position = min(index for (number, row, pair), index in case.positions.items()
++                   if number == frame and case.accepted(timeline, index) >= cycle - 10 - 2 * SAFE)
++    case.dma.insert(position, ("A", cycle - 10))
++    case.dma.insert(position + 9, ("Q", length))
++    case.dma.insert(position + 9, ("A", cycle))
++    case.dma.insert(position + 9, ("#", f"reset of {length} cycles at {cycle}, in {where}"))
++    timeline = case.plan()
++    beat = sum(1 for item in case.dma[:position + 9] if item[0] == "B")
++    if timeline.accepted[beat - 1] > cycle - 3 or timeline.accepted[beat] != cycle:
++        raise RuntimeError(f"{case.name}: no beat at {cycle}")
++    return cycle, length
++
++
+ # stalls: random DMA stalls and idle gaps across frames
+ def stalls(case):
+     period = 144
 diff -ruN a/model/oneida_scl_model.py b/model/oneida_scl_model.py
 --- a/model/oneida_scl_model.py
 +++ b/model/oneida_scl_model.py

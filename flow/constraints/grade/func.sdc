@@ -56,9 +56,9 @@ set_output_delay {*}$outside -max 2.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
-# vrst_n may change in any phase of vclk and reaches only the two-stage synchronizer, which samples
-# both its edges, so it has no input delay. The bound keeps the first stage within half a period of
-# its pin.
+# vrst_n may change in any phase of vclk and reaches only the reset synchronizer, whose first stage
+# samples both its edges, and the synchronizer's scan bypass, so it has no input delay. The bound,
+# 1.3's 3.0 ns, keeps the first stage near its pin.
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports vrst_n]
 # The synchronizer takes either edge in any phase of vclk, so the pin has no hold check.
 set_false_path -hold -from [get_ports vrst_n]
