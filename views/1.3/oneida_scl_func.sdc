@@ -3,9 +3,9 @@
 # Port budgets count from the mean arrival of vclk at the block's registers, early for -min and
 # late for -max delays, in ns. Set corner to one of slow, typ, fast before reading this file.
 set ::vclk_arrival {
-  slow {1.831 2.024}
-  typ {1.206 1.333}
-  fast {0.853 0.943}
+  slow {1.835 2.028}
+  typ {1.209 1.336}
+  fast {0.854 0.944}
 }
 if {![info exists ::corner] || ![dict exists $::vclk_arrival $::corner]} {
   error "set corner to one of slow, typ, fast before reading the constraints"

@@ -3,9 +3,9 @@
 # Port budgets count from the mean arrival of vclk at the block's registers, early for -min and
 # late for -max delays, in ns. Set corner to one of slow, typ, fast before reading this file.
 set ::vclk_arrival {
-  slow {2.130 2.354}
-  typ {1.347 1.489}
-  fast {0.897 0.992}
+  slow {1.957 2.163}
+  typ {1.257 1.389}
+  fast {0.857 0.947}
 }
 if {![info exists ::corner] || ![dict exists $::vclk_arrival $::corner]} {
   error "set corner to one of slow, typ, fast before reading the constraints"
@@ -70,8 +70,9 @@ set_output_delay {*}$outside -max [expr {2.5 - $::vclk_late}] [get_ports scan_ou
 set_output_delay {*}$outside -min [expr {0.0 - $::vclk_early}] [get_ports scan_out*]
 
 # reset
-# vrst_n is asserted asynchronously and released through the two-stage synchronizer, so it has
-# no input delay. The bound keeps the synchronizer's first stage within half a period of its pin.
+# vrst_n may change in any phase of vclk and reaches only the reset synchronizer, whose first stage
+# samples both its edges, and the synchronizer's scan bypass, so it has no input delay. The bound,
+# 1.3's 3.0 ns, keeps the first stage near its pin.
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports vrst_n]
-# The synchronizer takes the release in any phase of vclk, so the pin has no hold check.
+# The synchronizer takes either edge in any phase of vclk, so the pin has no hold check.
 set_false_path -hold -from [get_ports vrst_n]

@@ -3,9 +3,9 @@
 # Port budgets count from the mean arrival of vclk at the block's registers, early for -min and
 # late for -max delays, in ns. Set corner to one of slow, typ, fast before reading this file.
 set ::vclk_arrival {
-  slow {2.130 2.354}
-  typ {1.347 1.489}
-  fast {0.897 0.992}
+  slow {1.957 2.163}
+  typ {1.257 1.389}
+  fast {0.857 0.947}
 }
 if {![info exists ::corner] || ![dict exists $::vclk_arrival $::corner]} {
   error "set corner to one of slow, typ, fast before reading the constraints"
