@@ -457,13 +457,20 @@ if {$spare_map ne ""} {
     }
 
     # inputs on a tie net of the group and outputs open, but for a used spare, which is logic and
-    # must drive a load from no tied input
+    # must drive a load from no tied input. A used flip-flop stays off the chains, so its scan
+    # enable and scan data keep their tie and hold it on its data input.
     foreach inst $logic {
       if {[dict exists $used [$inst getName]]} {
         set loads 0
+        set flop [expr {[[$inst getMaster] getName] in $scan_cells}]
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {[$iterm isInputSignal] && ($net eq "NULL" || $net in $ties)} { lappend used_tied "[$inst getName]/[[$iterm getMTerm] getName]" }
+          set pin [[$iterm getMTerm] getName]
+          if {$flop && $pin in {SCE SCD}} {
+            if {$net eq "NULL" || $net ni $ties} { lappend used_tied "[$inst getName]/$pin off its tie" }
+            continue
+          }
+          if {[$iterm isInputSignal] && ($net eq "NULL" || $net in $ties)} { lappend used_tied "[$inst getName]/$pin" }
           if {[$iterm isOutputSignal] && $net ne "NULL"} {
             incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
           }
@@ -504,7 +511,7 @@ if {$spare_map ne ""} {
   if {[dict size $used]} {
     set unknown [lmap name [dict keys $used] { if {[dict exists $used_found $name]} continue; set name }]
     judge [expr {![llength $unknown] && ![llength $used_tied] && ![llength $used_idle]}] \
-      "[dict size $used_found] of [dict size $used] used spares of the map are logic with every input off its tie net and a load [join [concat $unknown $used_tied $used_idle]]"
+      "[dict size $used_found] of [dict size $used] used spares of the map are logic with every input off its tie net, a used flip-flop's scan pins on it, and a load [join [concat $unknown $used_tied $used_idle]]"
     puts "note  used spares by master: $used_kinds"
     puts "note  free spares by master: $free_kinds"
   }

@@ -962,7 +962,7 @@ name = "unlisted_spare_rewired"
 build = "tclsh tests/faults/rewire_unlisted_spare.tcl build/oneida_scl_1_3/6_final.def"
 needs = ["build/oneida_scl_1_3/6_final.def", "build/oneida_scl_1_3/reports/spare_map.txt", "build/oneida_scl_1_3/reports/scan_chains.txt"]
 command = "make revision-check-def"
-says = "FAIL  3882 of 3883 spare input pins tied to a tie cell of their group spare_0_0_inv0/A"
+says = "FAIL  3855 of 3856 spare input pins tied to a tie cell of their group spare_0_0_inv0/A"
 
 # the bench on 1.3, against an output range that an unready frame does not keep
 [[fault]]
