@@ -472,3 +472,78 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - Corrected in the plan.
      - none needed
      - closed
+
+Fixes to releases 1.3 and 2.0
+-----------------------------
+
+The change that fixes the held kernel write and the reset's assertion in 1.3 (a metal-only edit of
+1.2's spares) and in 2.0 (a new layout), and the grade's SRAM lead windows at its own period, was
+reviewed against the requirements, the interface and the project as changed, with directed
+simulations of the reset and of kernel reloads at the minimum line period. The change was then
+fixed as below. The kernel-write rule held in every case worked: a reload during an unready frame
+at the minimum line period writes between lines and never during a line's kernel reads, and a
+write released in the cycle of a frame-start strobe reaches the table at ``s + 3``, before the
+first pixel at ``s + 11``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FX-1
+     - The synchronizer's first stage gated the output registers as ``port_enable``. If it settled
+       late, the second stage could take the reset at an edge at which the east port registers,
+       2 mm away behind two inverters, had not, and ``rst_n`` would clear them about 5 ns later,
+       inside the encoder's window. The crossing check requires the first stage to feed only the
+       second.
+     - serious
+     - ``port_enable`` is the second stage, and a third flip-flop drives ``rst_n`` one edge later;
+       release takes three edges. In 1.3 the third is a spare flip-flop on the tree's leaf net
+       beside the synchronizer.
+     - sign-off ``crossings``, which failed on the two-stage version (stage 1 of 2 feeding
+       ``err_input`` and 23 more); the bench's ``reset`` run
+     - passed on 1.3 (``--only crossings``)
+   * - FX-2
+     - A reset with ``vclk`` stopped, or shorter than a cycle, is not seen, where 1.0 to 1.2 clear
+       at once; a top built for 1.2 that holds reset while its clock is off would get a block that
+       never resets.
+     - serious
+     - None in the design: a reset that changes no output away from an edge and lets no port
+       accept a transfer in reset needs a running clock. The interface and integration notes state
+       that ``vclk`` must run while ``vrst_n`` is low, for at least two cycles, and that this is a
+       change against 1.2.
+     - the documents; the bench's resets, all with ``vclk`` running
+     - closed by the documents
+   * - FX-3
+     - After a scan test with the clock stopped and ``vrst_n`` low, ``rst_n`` follows the stages'
+       scan data when ``scan_mode`` falls, for up to three edges.
+     - minor
+     - The interface states that ``vrst_n`` stays low for three cycles of a running ``vclk`` after
+       ``scan_mode`` falls. The state was cleared through the bypass, so no output moves.
+     - the documents
+     - closed by the documents
+   * - FX-4
+     - Documents and comments stated the old reset, the old held layers of 1.3, "black lines read
+       no kernel" and the grade's old slot limit, and the grade's 3.0 ns bound on ``vrst_n`` was
+       called half a period.
+     - minor
+     - Corrected in the documents, the grade's constraints and the RTL comment; the base
+       constraints' comment, which 1.2's released views copy, is left as it is.
+     - document build
+     - closed
+   * - FX-5
+     - The grade's slot input budget of 3.9 ns was taken from the layout that it then judges, and
+       nothing held a later layout to it; the least leads were rounded down by 0.5 ps.
+     - minor
+     - The lead judgement measures each macro's worst input path with its setup, and in the grade
+       that path is the macro's own input budget: its most lead is ``T - 0.185 - path - 0.05``.
+       A fixed 3.9 ns failed on the next layout (luma slot 4's 4.270 ns at routing, whose lead
+       was 0.939 ns). The least leads are rounded up (0.50 and 0.60 ns).
+     - ``reports/*_macro_leads.txt`` at routing, the timing ECO and the final stage; seen failing
+       with a reserve of 0.6 ns in place of 0.235 ns (four slots outside)
+     - passed in the grade's flow

@@ -449,8 +449,9 @@ Release 1.3 revision
 
 Release 1.3 is a metal-only revision of the filled, final 1.2 database
 (``build/oneida_scl_1_2/6_final.odb``). No cell is added, removed, moved or resized, fill included,
-and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 are held, so the revision changes at
-most Metal1 to Metal4 and Via1 to Via3. It uses three spares.
+and TopMetal1, TopMetal2, TopVia1 and TopVia2 are held, so the revision changes at most Metal1 to
+Metal5 and Via1 to Via4. It uses 19 spares: three for black lines and the strobe pin, and sixteen
+for the kernel-write hold and the reset (Oneida-SCL interface, Configuration packets and Reset).
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +465,37 @@ most Metal1 to Metal4 and Via1 to Via3. It uses three spares.
      - The ``vtg_line_start`` pin's one load
    * - ``spare_16_3_leaf0`` (``sg13g2_inv_4``)
      - Drives the strobe's wire to its repair buffer and antenna diode
+   * - ``spare_5_1_inv1``, ``spare_5_1_nand1`` and ``spare_5_1_leaf0``
+     - The line counter's nonzero flag, formed again from the two halves of its decode beside
+       them, and carried inverted to group 3_2
+   * - ``spare_3_2_nand0`` and ``spare_3_2_nand1``
+     - The output side's busy flag of the kernel-write hold: (``frame_active`` and
+       ``frame_ready``) or a line in progress, into the o21ai that held the write on
+       ``frame_active``
+   * - ``spare_3_3_flop0`` (``sg13g2_sdfrbpq_1``)
+     - The reset synchronizer's clear stage: the synchronized reset one edge later, into the
+       bypass multiplexer as ``rst_n``, clocked from the tree's leaf net beside it
+   * - ``spare_3_3_leaf0`` and ``spare_9_3_leaf0``
+     - ``port_enable``, the synchronized reset, carried west to east
+   * - ``spare_3_3_nand0`` and ``spare_3_3_inv0``
+     - The loader term of ``s_axis_tready``'s next value and ``port_enable``
+   * - ``spare_5_3_inv0``, ``spare_5_3_nor0``, ``spare_5_1_inv0`` and ``spare_5_1_nor0``
+     - The next values of ``err_input`` and ``err_strobe`` and ``port_enable``
+   * - ``spare_16_3_nand0`` and ``spare_16_3_inv1``
+     - The valid flag of the video out registers and ``port_enable``, before its fanout buffer
 
 The luma side of the output bit is the block's tightest output path, so the change goes on the
 valid side, which leaves its register about 3 ns early. Group 16_3 is the group nearest to the
 strobe pin, about 117 um from it. The size-1 inverter drives only the clock leaf inverter, since
 it would drive the 0.29 pF wire at its 0.3 pF limit.
+
+The kernel-write hold and the ready have little slack, so the spares go where their late inputs
+are. The line counter's existing nonzero flag comes 0.8 ns late from a size-1 gate, so the flag is
+formed again beside its decode. Gated at the ready's D input, the ready's path from the input
+unit's queue missed sign-off setup by 0.064 ns, so ``port_enable`` gates the loader term (not
+loading, or the loader's last write) instead, which alone holds the ready low and has 3 ns of
+slack in the flow's timing. The synchronizer's clear stage hangs on the leaf net
+``clknet_leaf_109_vclk``, which had 7 of its 8 sinks, about 50 um from it.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +515,8 @@ it would drive the 0.29 pF wire at its 0.3 pF limit.
        special wires, so the router holds them. The strobe's wire keeps all but its stub at the
        pin, and the inverted range keeps all but one Metal4 stretch, and a link net from each
        net's new pin to temporary pins on the held vias that bound the cut part routes it again.
-       The touched nets route on Metal1 to Metal4, and only violations that name a routed net
+       The touched nets route on Metal1 to Metal5, since several of the nets that the reset and
+       kernel-write changes touch ran on Metal5, and only violations that name a routed net
        count.
    * - splice and finish
      - ``flow/revision_route.py``, ``flow/revision_finish.tcl``
@@ -675,10 +703,10 @@ functional mode ``scan_in`` reaches no register, because the scan multiplexers a
 data inputs, and ``scan_en`` and ``scan_mode`` are constant. ``scan_out`` is driven by a functional
 register and keeps the same 40% share of the period, 2.5 ns, so that no endpoint is unconstrained.
 
-``vrst_n`` is asserted asynchronously and released through the two-stage synchronizer, so it has
-no input delay. A maximum delay of 3.0 ns, about half a period, bounds the wire from the pin to the
-synchronizer's reset pins and keeps the synchronizer next to the west pins. The synchronizer takes
-the release in any phase of ``vclk``, so the pin has no hold check.
+``vrst_n`` may change in any phase of ``vclk`` and reaches only the reset synchronizer and its scan
+bypass, so it has no input delay. A maximum delay of 3.0 ns, about half a period, bounds the wire from the pin to
+the synchronizer and keeps it next to the west pins. The synchronizer takes the release (and, from
+1.3 with its fixes, the assertion as well) in any phase of ``vclk``, so the pin has no hold check.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

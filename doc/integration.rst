@@ -68,9 +68,16 @@ from every error by itself, and no error needs a reset.
 Reset
 -----
 
-``vrst_n`` may be asserted at any time and is released through a two-stage synchronizer. The
-block is ready 256 cycles after the release, when its kernel loader has finished, and
-``s_axis_tready`` then rises. A reset does not reach the DMA or the timing generator: the block
+``vrst_n`` may be asserted and released at any time, in any phase of ``vclk``, and must stay low
+for at least two cycles. ``vclk`` must run while it is low, also at power-up, where the outputs
+are unknown until the reset takes hold. A two-stage synchronizer samples it, and the block enters
+reset at the third rising edge that samples it low: every output takes its reset value at that
+edge, so the DMA and the encoder see no output change away from a rising edge, and a beat that the
+DMA transfers at that edge or the two before is lost (Oneida-SCL interface, Reset). Releases 1.0
+to 1.2 clear their outputs as soon as ``vrst_n`` falls, with or without a clock, so a top that
+takes 1.3 or 2.0 in their place must keep ``vclk`` running through the reset. The block is ready
+256 cycles after the release, when its kernel loader has finished, and ``s_axis_tready`` then
+rises. A reset does not reach the DMA or the timing generator: the block
 drops the rest of any frame or packet that was in progress and waits for the first beat of the
 next frame or packet. Kernel tables hold linear-interpolation kernels after a reset, so the
 driver must reload them.
@@ -257,9 +264,10 @@ the netlist with the SPEF, and hold up to 8 ps better than flat timing. The diff
 the clock driver, which sees the block's clock input as a lumped 0.087 pF, where the flat netlist
 shields part of it behind the wire. ``vtg_line_start``, whose input the 1.0 model gives as a lumped
 0.242 pF, reads up to 38 ps less setup and 34 ps more hold from the model than flat: up to 1.2 its
-driver at the top should be sized for that load, and from 1.3 the pin carries one gate. ``vrst_n`` is the exception. Its 3.0 ns bound to the reset
-synchronizer ends inside the block, so a model cannot carry it. The block meets it in flat timing,
-and the top needs no more than a clean, asynchronous assertion.
+driver at the top should be sized for that load, and from 1.3 the pin carries one gate. ``vrst_n``
+is the exception. Its 3.0 ns bound to the reset synchronizer ends inside the block, so a model
+cannot carry it. The block meets it in flat timing, and the top needs no more than a clean edge in
+any phase, held low for two cycles.
 
 Pins
 ~~~~

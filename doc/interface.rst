@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - west
-     - reset, active low, asserted asynchronously, released through two synchronizer stages
+     - reset, active low, sampled by two synchronizer stages (Reset)
    * - ``s_axis_tdata``
      - in
      - 32
@@ -429,16 +429,16 @@ Configuration packets
 A packet's register writes take one cycle each and are never held, except ``KERNEL_DATA`` writes.
 The second write of a packet can still wait one cycle, where one of the drops of ``s_axis_tready``
 that Input stream lists follows the packet's first beat. A ``KERNEL_DATA`` write, of either half,
-is accepted, but it is not carried out, and the beats after it wait, until the pending bank holds
-no frame and no output frame is in progress, ready or unready (an output frame is in progress from
-the strobe that starts it to the last pixel of its last line). While the write waits, output frames
-take the pending bank as usual, and no frame can enter it, because the next first beat follows the
-write in the stream. A kernel write is therefore carried out only after every frame whose first
-beat came before the packet has been taken by an output frame, or discarded, and that output frame
-has ended; frames whose first beat follows the packet use the new entries. A write released just as
-the strobe of a new output frame arrives may still be carried out in the first cycles after that
-strobe; that frame is unready, since the pending bank is empty, and its black lines read no kernel.
-The first beat of a packet closes the open frame.
+is accepted, but it is not carried out, and the beats after it wait, while the pending bank holds a
+frame, while a ready output frame is in progress (from the strobe that starts it until it ends), or
+while a line is being sent (Output frames and lines). No kernel is read between lines, so a write
+can be carried out between the lines of an unready frame. While the write waits, output frames take the
+pending bank as usual, and no frame can enter it, because the next first beat follows the write in
+the stream. A kernel write is therefore carried out only after every frame whose first beat came
+before the packet has been taken by an output frame, or discarded, and that output frame has
+ended; frames whose first beat follows the packet use the new entries. A write released just as a
+strobe is seen may still be carried out in the first cycles after it, before that strobe's line
+reads a kernel. The first beat of a packet closes the open frame.
 
 The first beat of a frame is accepted, but the frame does not open, and the beats after it wait
 while the pending bank holds a frame that no output frame has taken yet. The frame before it
@@ -508,10 +508,22 @@ Ordering
 Reset
 -----
 
-While ``vrst_n`` is low and for two cycles after it rises every register takes its reset value:
-``s_axis_tready``, ``m_axis_*`` and ``err_*`` are low, the banks hold the reset values, no frame
-is open or pending, the line buffer is empty and the strobe history is cleared. The kernel loader
-then runs for 256 cycles, and ``s_axis_tready`` first rises after it ends. From then on the block
+``vrst_n`` is sampled at rising edges of ``vclk`` by two synchronizer stages, so it may fall and
+rise in any phase of ``vclk``, which must be running, and it must stay low for at least two
+cycles. The block runs on through the first two edges that sample ``vrst_n`` low. At the third,
+every output takes its reset value (``s_axis_tready``, ``m_axis_*`` and ``err_*`` low), and the
+other registers take theirs just after it, so no output changes away from a rising edge and no port
+accepts a transfer once the block is in reset. A beat accepted at any of the three edges is lost,
+and a strobe seen at them starts nothing, though one seen at the first while a line is being sent
+still sets ``err_strobe`` at the next edge. While ``vrst_n`` stays low and for three edges after it
+is sampled high every register keeps its reset value: the banks hold the reset values, no frame is
+open or pending, the line buffer is empty and the strobe history is cleared. After a scan test
+``vrst_n`` must stay low for three cycles of a running ``vclk`` after ``scan_mode`` falls. The kernel loader then
+runs for 256 cycles, and ``s_axis_tready`` first rises after it ends. From then on the block
 accepts and drops beats until the first beat of a frame or of a packet (``tuser[0]`` high), with
 no error, because the DMA may still be inside the frame or packet it was sending. A reset does
 not reach the DMA or the timing generator.
+
+Releases 1.0 to 1.2 clear every register, the outputs included, as soon as ``vrst_n`` falls, also
+without a clock, and release it two edges after it rises. They hold a ``KERNEL_DATA`` write while
+any output frame is in progress, ready or unready.

@@ -391,9 +391,10 @@ its last complete row.
 ~~~~~~~~~~~~~
 
 Release 2.0 runs the same function with ``vclk`` at 5.5555 ns and keeps every edge of the table
-above, so its latency from strobe to first pixel is 21 cycles, as in 1.3, and the busy window,
-the freeing of slots and the release of held kernel writes fall on the same edges. Its RTL changes
-(``grade/rtl``) move work between existing registers only:
+above, so its first pixel is set at edge ``s + 20`` of its strobe, as in 1.3, and the busy window,
+the freeing of slots and the release of held kernel writes fall on the same edges. It takes the
+fixes of 1.3 (``eco/1.3/fix``), and its own RTL changes (``grade/rtl``) move work between existing
+registers only:
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +428,14 @@ Clocking, reset and test
 The block has one clock, ``vclk``, and no asynchronous domain. Clock gates (``scl_clock_gate``,
 the kit's sg13g2_slgcp_1) sit on the window planes and prefetch entries, on each datapath unit's
 pipeline, on the configuration banks and on the input unpacker, and ``scan_en`` is the test enable
-of every one. The reset ``vrst_n`` is asserted asynchronously and released through the two-stage
-synchronizer ``scl_reset_sync``. With ``scan_mode`` high, one kit multiplexer cell in the
-synchronizer passes ``vrst_n`` straight to the flip-flops, so that a scan test controls the reset
-directly.
+of every one. The reset ``vrst_n`` passes the two-stage synchronizer ``scl_reset_sync``, which
+samples both its edges. Its synchronized output, ``port_enable``, holds the next value of every
+output register at its reset value, and a third flip-flop, one edge later, clears every register
+asynchronously, so that the outputs change only at edges and the rest of the block follows them
+(Oneida-SCL interface, Reset). In 1.0 to 1.2 the reset clears both stages at once and is released
+through them. With ``scan_mode`` high, one kit
+multiplexer cell in the synchronizer passes ``vrst_n`` straight to the flip-flops, so that a scan
+test controls the reset directly.
 
 Every flip-flop is a scan flip-flop after layout and sits on one of sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are outside the chains. The RTL ties ``scan_out`` low,
@@ -488,6 +493,12 @@ inputs come from registers through repair buffers, and are budgeted at 3.0 ns.
      - -0.02
      - 2.93
      - 1.70
+
+The 180 MHz grade takes the same formulas at ``T`` = 5.5555 ns: a least lead of 0.50 ns for the
+line slots and 0.60 ns for the kernel tables, rounded up, and the same leads at fast. Its input
+paths change from layout to layout (the line slots' took 2.8 to 3.8 ns with setup in one layout and
+up to 4.27 ns at routing in the next), so each macro's own worst input path with its setup, measured
+at each judgement, stands for ``B_input``, and its most lead is ``T - 0.185 - path - 0.05``.
 
 The least lead is judged on the earliest capture register of each macro and the most lead on the
 latest register that launches one of its inputs, both from the late clock arrivals at the slow
