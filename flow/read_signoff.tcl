@@ -5,7 +5,7 @@ set stems [lrange $argv 4 end]
 # Each release names its own in SIGNOFF_UNJUDGED: from 1.3 the strobe pin carries one gate and is
 # judged.
 set reasons {
-  vrst_n "its 3.0 ns maximum delay ends at the reset synchronizer inside the block, and the model's recovery arc carries the clock latency"
+  vrst_n "its 3.0 ns maximum delay ends at the reset synchronizer inside the block, and the model's arc to it carries the clock latency"
   vtg_line_start "the model gives its input as one lumped load of %s pF, which the netlist shields in part behind the wire"
 }
 set outside {}
