@@ -145,16 +145,19 @@ At every port with a budget, in both modes and at every corner, the 1.2 models g
 gives the run). ``vrst_n`` and ``vtg_line_start`` stand outside that bound for the reasons given
 below.
 
-Release 1.3 changes the 1.2 masks on Metal1 to Metal4 and Via1 to Via3 alone, with every cell,
-fill and base layer of 1.2 in place and Metal5, TopMetal1 and TopMetal2 with their vias unchanged.
-It makes black lines follow ``OUTPUT_RANGE`` (``doc/interface.rst``, Output stream), and it gives
+Release 1.3 changes the 1.2 masks on Metal1 to Metal5 and Via1 to Via4 alone, with every cell,
+fill and base layer of 1.2 in place and TopMetal1 and TopMetal2 with their vias unchanged. It
+carries the kernel-write hold and the reset of the interface (Configuration packets and Reset),
+whose reset needs ``vclk`` running (Reset above). It makes black lines follow ``OUTPUT_RANGE``
+(Oneida-SCL interface, Output stream), and it gives
 the ``vtg_line_start`` pin one load, the input of a size-1 inverter (``sg13g2_inv_1``) about 117 um
 from the pin, which drives the strobe's wire through a second, larger inverter. The pin's load in
 the models falls from 0.271 pF to 0.019 pF at the slow corner (0.214 to 0.016 pF at the fast one),
 and its abstract gives a gate area of 0.24 um2 on Metal4 with no diode, so the top's driver needs
-no sizing for this pin. Ports, pins, pin order, outline and the clock tree are those of 1.2, and the
-1.3 views in ``views/1.3/`` (``make revision-views``) carry the same clock arrivals as 1.2, so the
-table above holds for both.
+no sizing for this pin. Ports, pins, pin order, outline and the clock tree are those of 1.2 but
+for one leaf net, which the reset synchronizer's clear stage joins, and the 1.3 views in
+``views/1.3/`` (``make revision-views``) carry clock arrivals up to 4 ps later than those in the
+table above (slow 1.835 and 2.028 ns, typical 1.209 and 1.336 ns, fast 0.854 and 0.944 ns).
 
 At every port with a budget, in both modes and at every corner, the 1.3 models give slack within
 3.4 ps of the sign-off run of the 1.3 layout (``make revision-read-signoff``), ``vtg_line_start``

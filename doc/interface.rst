@@ -450,7 +450,7 @@ Output frames and lines
 The timing generator sends one strobe for each active line and none in vertical blanking. A
 strobe is a cycle in which ``vtg_line_start`` is seen high after a cycle in which it was seen
 low. If ``vtg_line_start`` is high as a reset ends, a strobe is seen at the first edge after the
-two reset cycles. For each strobe the block measures the gap since the strobe before it, in
+registers leave reset (Reset). For each strobe the block measures the gap since the strobe before it, in
 cycles, saturating at 2^20 - 1. A strobe starts an output frame when its gap G and the gap
 before it G' satisfy 2G > 3G'. The first two strobes after reset never start a frame, because
 they have no G'.
