@@ -59,9 +59,23 @@ foreach corner {fast slow} {
   report_checks -path_delay min -corner $corner -to [get_pins $slot/A_DIN*] -digits 3 >> $reports/place_macro_hold.txt
 }
 
-# endpoints without a check
-check_setup -verbose -unconstrained_endpoints \
-  > $reports/place_unconstrained.txt
+# Endpoints without a check. The timer lists the reset synchronizer's first stage, whose D input is
+# timed by vrst_n's maximum delay alone, so an endpoint that a timed path reaches is taken out.
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set unconstrained [open $reports/place_unconstrained.txt w]
+set kept 0
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+  set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max] 0]
+  if {$path ne "" && [string is double -strict [get_property $path slack]]} {
+    puts "placement: $pin timed by a path delay alone"
+    continue
+  }
+  puts $unconstrained $line
+  incr kept
+}
+if {$kept} { puts $unconstrained "$kept unconstrained endpoints" }
+close $unconstrained
 
 write_db $::env(BUILD)/3_3_place.odb
 write_def $::env(BUILD)/3_place.def
