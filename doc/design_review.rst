@@ -407,12 +407,13 @@ reviewed against the requirements, the project as released and the routed 1.3 da
      - The lead formula gives 0.49 and 0.60 ns, but slot 3 at 0.44 ns and slot 1 behind repair
        inverters on ``A_DOUT`` missed.
      - serious
-     - A lead of 0.75 ns counted from the earliest capture register, window 0.6 to 0.95 ns at the
-       tree; ``A_DOUT`` nets kept from repair; the macros hung through tap buffers beside the
-       tree's drivers. After routing four leads lie above the window (up to 1.199 ns in the
-       released layout), inside every macro's read, input and hold bounds.
-     - sign-off timing at every SRAM pin, per macro in ``runs/grade.rst``
-     - passed in the grade's release runs (commits 5d0da3c, 806155c and 6b63dd3)
+     - A lead of 0.75 ns counted from the earliest capture register, window 0.55 to 0.95 ns at
+       the tree; ``A_DOUT`` nets kept from repair; the macros hung through tap buffers beside the
+       tree's drivers. After routing four leads lie above the window (up to 1.135 ns in the
+       released layout), inside every macro's window at 5.5555 ns (FX-5).
+     - sign-off timing at every SRAM pin, per macro in ``runs/grade.rst``; the flow's lead
+       judgement
+     - passed in the grade's release runs (commits 5d0da3c, 806155c, 6b63dd3 and 533d98b)
    * - SG-5
      - The ready is already a flip-flop one beat ahead, and 26 cells feed its D pin; forming it a
        cycle earlier would lower TREADY two beats early.
@@ -507,7 +508,7 @@ first pixel at ``s + 11``.
        beside the synchronizer.
      - sign-off ``crossings``, which failed on the two-stage version (stage 1 of 2 feeding
        ``err_input`` and 23 more); the bench's ``reset`` run
-     - passed on 1.3 (``--only crossings``)
+     - passed on 1.3 and 2.0 in their release run (commit 533d98b)
    * - FX-2
      - A reset with ``vclk`` stopped, or shorter than a cycle, is not seen, where 1.0 to 1.2 clear
        at once; a top built for 1.2 that holds reset while its clock is off would get a block that
@@ -546,4 +547,4 @@ first pixel at ``s + 11``.
        was 0.939 ns). The least leads are rounded up (0.50 and 0.60 ns).
      - ``reports/*_macro_leads.txt`` at routing, the timing ECO and the final stage; seen failing
        with a reserve of 0.6 ns in place of 0.235 ns (four slots outside)
-     - passed in the grade's flow
+     - passed in the grade's flow of the release run (commit 533d98b)

@@ -549,7 +549,7 @@ flow's, which are left as they are so that 1.0 rebuilds unchanged:
      - Base
      - Reason
    * - ``MACRO_CLOCK_LEAD`` (window)
-     - 0.75 ns (0.6 to 0.95)
+     - 0.75 ns (0.55 to 0.95)
      - 0.5 ns (0.4 to 0.6)
      - 5.46 ns (line slots) and 5.62 ns (kernel tables) of read at the slow corner and 0.325 ns
        of capture setup against 5.37 ns

@@ -414,3 +414,56 @@ lines, the cause and the fix.
      - 0
      - 2,892,677
      - ``release.rst``
+   * - 1.3 fix edit, first trials (kernel hold on the busy flag, ready gated at its D input)
+     - (working build, before 8bd645d)
+     - final database; sign-off ``--only slack`` FAIL
+     - -0.163 to -0.313 (flow); -0.064 (sign-off)
+     - -0.470 (flow, at worst)
+     - +0.160 / +0.060 (flow)
+     - 0
+     - 0 on the routed nets
+     - 2,869,895
+     - ``fixes.rst``
+   * - 1.3 fix edit with the clear stage, 19 spares, 51 nets
+     - 6618162
+     - final database; ``--only`` crossings, frozen, clocks, slack, electrical, rtl (frozen: the clear
+       stage, then under except)
+     - +0.181 (sign-off)
+     - 0.000
+     - +0.179 / +0.055 (sign-off)
+     - 0
+     - 0 on the routed nets
+     - 2,869,895
+     - ``fixes.rst``
+   * - 2.0 with the fixes, first layout (two-stage synchronizer)
+     - 4810bf2
+     - final database (flow)
+     - +0.090 (flow)
+     - 0.000
+     - +0.280 / +0.120 (flow)
+     - 0
+     - 0
+     - (not read)
+     - ``fixes.rst``
+   * - 2.0 with the fixes and the clear stage
+     - 6618162
+     - detailed routing (stopped: two slot input paths above the fixed 3.9 ns budget), then final
+       database with each macro's own input budget
+     - -0.090 at routing, +0.050 final (flow)
+     - -0.220 at routing, 0.000 final
+     - +0.250 / +0.110 (flow)
+     - 0
+     - 0
+     - 2,892,163
+     - ``fixes.rst``
+   * - release 1.3 and 2.0 with the fixes, fifth run, clean clone, recorded (``make signoff``: 1.3 in
+       full, then the grade); the release run of both
+     - 533d98b
+     - sign-off (1.3 PASS, 31 checks; 2.0 PASS, 31 checks); both view read-backs pass
+     - +0.181 / +0.050
+     - 0.000
+     - +0.179 / +0.055 and +0.308 / +0.115
+     - 0
+     - 0
+     - 2,869,895 / 2,892,163
+     - ``release.rst``, ``fixes.rst``

@@ -950,3 +950,108 @@ It gave SIGNOFF PASS for 2.0 with 31 checks, faults 2 of 2 among them, and every
 report equal to the fourth run's; ``runs/signoff.csv`` came out unchanged. The 1.3 sign-off, the
 read-backs, the project's checks and the partial runs of the fourth run do not read the grade's
 configuration and were not run again.
+
+Fixes to 1.3 and 2.0: the fifth run
+-----------------------------------
+
+The fifth run, of commit 533d98b (the fixes of ``eco/1.3/fix``, 1.3's edit with 19 spares, the
+grade laid out anew, and their views), was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+with an empty HOME, on 8 threads. It started at 06:13 and ended at 08:52 UTC, with status 0.
+
+.. list-table:: Duration of the fifth run
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - synthesis and layout of the five releases, views of each
+     - 06:13
+     - 14 minutes
+   * - sign-off command on 1.3
+     - 06:27
+     - 67 minutes, DRC 4,004 s
+   * - 1.3 read-back
+     - 07:35
+     - 4 minutes
+   * - sign-off command on 2.0
+     - 07:39
+     - 63 minutes, DRC 3,756 s
+   * - 2.0 read-back, project checks of every release, mask comparison, partial runs of 1.0, 1.1
+       and 1.2
+     - 08:43
+     - 10 minutes
+
+* 1.3 gave SIGNOFF PASS with 31 checks (frozen 12 of 12 with the clear stage under the table's
+  except, goals 10 of 10, faults 2 of 2, crossings 3 of 3); ``make revision-read-signoff`` passed
+  within 2.9 ps (``scan_in`` at typical in ``func``), ``vtg_line_start`` judged (-2.5 ps setup,
+  -0.4 ps hold at slow), ``vrst_n`` outside the bound with its reason.
+* 2.0 gave SIGNOFF PASS with 31 checks: rebuilt 6 of 6, frozen 4 of 4, goals 5 of 5, faults 2 of
+  2; ``make grade-read-signoff`` passed within 2.6 ps (``scan_in`` at slow in ``func``),
+  ``vtg_line_start`` judged (+0.9 ps setup, -1.1 ps hold at slow).
+* ``make signoff-checks`` passed on all five releases: floorplan (1.3's with its 19 used spares,
+  the grade's with its spare map and port rule), four-state reset, scan shift, the grade's three
+  hand-off SPEFs with no net in pieces (0 of 117,137), and 1.3's masks ("276 placements added, 203
+  removed", Metal1 to Metal5 and Via1 to Via4 changed, held layers unchanged).
+* The partial runs passed: 1.0 rebuilt 4 of 4 and faults 4 of 4, 1.1 rebuilt 4 of 4 (no fault
+  listed), 1.2 rebuilt 6 of 6 and faults 2 of 2.
+* ``runs/signoff.csv`` takes the run's 17 figures of 1.3 and of 2.0.
+
+.. list-table:: Figures against the fourth run
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, fourth run
+     - 1.3, fifth run
+     - 2.0, fourth run
+     - 2.0, fifth run
+   * - setup slack (ns)
+     - +0.179
+     - +0.181
+     - +0.052
+     - +0.050
+   * - hold slack, fast and slow (ns)
+     - +0.051, +0.189
+     - +0.055, +0.179
+     - +0.128, +0.355
+     - +0.115, +0.308
+   * - clock skew (ns), slew (ps)
+     - 0.386, 65
+     - 0.394, 65
+     - 0.266, 54.8
+     - 0.302, 53.7
+   * - port skew (ns)
+     - 0.254
+     - 0.259
+     - 0.099
+     - 0.168
+   * - cells at synthesis, placed
+     - 99,749, 117,543
+     - 100,047, 117,543
+     - 97,775, 117,944
+     - 97,776, 118,081
+   * - power (mW), IR drop
+     - 106.7, 0.14% (1.68 mV)
+     - 106.7, 0.14% (1.73 mV)
+     - 123.6, 0.19% (2.25 mV)
+     - 124.1, 0.14% (1.66 mV)
+   * - nets rerouted (1.3)
+     - 11
+     - 51
+     - 
+     - 
+   * - mutants, in control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+1.3's synthesis, the reference of its equivalence and ``rtl`` checks, follows the fixed RTL, so its
+count moved; its layout keeps every cell of 1.2. This run is the release run of 1.3 and 2.0 with
+their fixes: both are signed off on commit 533d98b. The later commits change records, documents,
+the view read-back's message for ``vrst_n`` and placement's report of unconstrained endpoints,
+whose change CI needed (``runs/fixes.rst``); none changes a database or a view.
