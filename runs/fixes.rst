@@ -208,4 +208,4 @@ What failed on the way
 * The floorplan check failed 1.3 on the clear stage's scan pins, which stay on their tie; it now
   allows a used flip-flop's scan enable and scan data on the tie, and fails when one is on a live
   net. The 1.3 fault's expected line moved to 3855 of 3856 tied spare inputs.
-* A first release run, started before those two changes, was stopped after its builds.
+* A first release run, started before those two changes, was stopped during its builds.
