@@ -200,7 +200,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/6_final.odb flow/extract_corner.tcl flow/c
 # corner, so that they serve the models as well as the netlist
 MODE_SDC_func := $(SDC_FUNC)
 MODE_SDC_shift := $(SDC_SHIFT)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+$(HANDOFF)/$(DESIGN)_%.sdc: $(MODE_SDC_func) $(MODE_SDC_shift) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
   flow/handoff_sdc.tcl | $(HANDOFF)
 	tclsh flow/handoff_sdc.tcl $(MODE_SDC_$*) $@ $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/handoff_clocks_$(corner).txt)
 
@@ -622,10 +622,18 @@ tapeout-ci: tapeout-ci-route
 	$(MAKE) tapeout-check-def
 
 # the 1.2 hand-off views from an extraction at each of sign-off's RC corners, with a SPEF for each
-# corner, and their read-back against flat timing
+# corner, and their read-back against flat timing. 1.2's hand-off constraints rebuild as released:
+# from the shared functional constraints with the reset comment that 1.2 shipped, which is true of
+# its reset, where the shared comment now covers every release.
 .PHONY: tapeout-views tapeout-release-views tapeout-read-views
-tapeout-views: $(TAPEOUT_BUILD)/6_final.odb
-	$(MAKE) views BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners -o $(TAPEOUT_BUILD)/6_final.odb
+TAPEOUT_SDC_FUNC := $(TAPEOUT_BUILD)/released_func.sdc
+TAPEOUT_VIEW_SDC = MODE_SDC_func=$(TAPEOUT_SDC_FUNC)
+$(TAPEOUT_SDC_FUNC): $(SDC_FUNC) flow/constraints/1.2/reset_comment.txt flow/released_comment.tcl
+	mkdir -p $(@D)
+	tclsh flow/released_comment.tcl $(SDC_FUNC) flow/constraints/1.2/reset_comment.txt $@
+
+tapeout-views: $(TAPEOUT_BUILD)/6_final.odb $(TAPEOUT_SDC_FUNC)
+	$(MAKE) views BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners $(TAPEOUT_VIEW_SDC) -o $(TAPEOUT_BUILD)/6_final.odb
 
 tapeout-release-views: tapeout-views
 	mkdir -p views/1.2
@@ -633,13 +641,13 @@ tapeout-release-views: tapeout-views
 	  $(foreach mode,$(VIEW_MODES),$(TAPEOUT_BUILD)/handoff/$(DESIGN)_$(mode).sdc) views/1.2/
 
 tapeout-read-views: tapeout-views
-	$(MAKE) read-views BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners -o $(TAPEOUT_BUILD)/6_final.odb
+	$(MAKE) read-views BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners $(TAPEOUT_VIEW_SDC) -o $(TAPEOUT_BUILD)/6_final.odb
 
 # the 1.2 models against 1.2's sign-off run, port by port in every mode and corner
 .PHONY: tapeout-read-signoff
 TAPEOUT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_2
 tapeout-read-signoff: tapeout-views
-	$(MAKE) read-signoff BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners SIGNOFF_OUT=$(TAPEOUT_SIGNOFF_OUT) -o $(TAPEOUT_BUILD)/6_final.odb
+	$(MAKE) read-signoff BUILD=$(TAPEOUT_BUILD) VIEW_EXTRACTION=corners $(TAPEOUT_VIEW_SDC) SIGNOFF_OUT=$(TAPEOUT_SIGNOFF_OUT) -o $(TAPEOUT_BUILD)/6_final.odb
 
 # the spare groups over the die and macros, for the run record
 .PHONY: tapeout-picture

@@ -322,7 +322,8 @@ cells break rule M1.b of its deck. The finish stage writes the final database, D
    * - constraints
      - ``oneida_scl_func.sdc``, ``oneida_scl_shift.sdc``
      - the constraints of each mode, with the port budgets counted from the mean register clock
-       arrival of each corner (``flow/handoff_sdc.tcl``)
+       arrival of each corner (``flow/handoff_sdc.tcl``); 1.2's keep the reset comment of its
+       release (``flow/released_comment.tcl``), since the shared one now covers every release
 
 Each timing view is written in a session that loads only its own corner, since with several
 corners loaded a view takes the clock-to-output times of another. Its constraints leave out the

@@ -82,12 +82,12 @@ load_ff = 50
 name = ["*.u_macro/A_DOUT*"]
 reason = "the SRAM view's A_DOUT limit of 6.4e-14 pF is 64 fF written in farads, and no load meets it"
 
-# the only asynchronous input: the reset, asserted and released through two stages
+# the only asynchronous input: the reset, sampled on both its edges by two stages
 [[crossing]]
 scheme = "reset"
 from = ["vrst_n"]
 to = ["u_reset_sync.stages"]
-reason = "vrst_n is sampled on both its edges by the two-stage reset synchronizer, whose first stage also holds the port registers' next values at their reset values a cycle before the second stage asserts rst_n"
+reason = "vrst_n is sampled on both its edges by the two-stage reset synchronizer, whose second stage holds the port registers' next values at their reset values an edge before a third stage asserts rst_n"
 
 # scan multiplexers and chains are added in layout, compared with scan_en low
 [[inserted]]

@@ -56,8 +56,9 @@ set_output_delay {*}$outside -max 2.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
-# vrst_n is asserted asynchronously and released through the two-stage synchronizer, so it has
-# no input delay. The bound keeps the synchronizer's first stage within half a period of its pin.
+# vrst_n reaches only the reset synchronizer and its scan bypass, so it has no input delay. 1.0 to
+# 1.2 clear on its fall and synchronize its release, and from 1.3 the synchronizer samples both of
+# its edges. The bound keeps the synchronizer's first stage within half a period of its pin.
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports vrst_n]
 # The synchronizer takes the release in any phase of vclk, so the pin has no hold check.
 set_false_path -hold -from [get_ports vrst_n]

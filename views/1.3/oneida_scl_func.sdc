@@ -70,8 +70,9 @@ set_output_delay {*}$outside -max [expr {2.5 - $::vclk_late}] [get_ports scan_ou
 set_output_delay {*}$outside -min [expr {0.0 - $::vclk_early}] [get_ports scan_out*]
 
 # reset
-# vrst_n is asserted asynchronously and released through the two-stage synchronizer, so it has
-# no input delay. The bound keeps the synchronizer's first stage within half a period of its pin.
+# vrst_n reaches only the reset synchronizer and its scan bypass, so it has no input delay. 1.0 to
+# 1.2 clear on its fall and synchronize its release, and from 1.3 the synchronizer samples both of
+# its edges. The bound keeps the synchronizer's first stage within half a period of its pin.
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports vrst_n]
 # The synchronizer takes the release in any phase of vclk, so the pin has no hold check.
 set_false_path -hold -from [get_ports vrst_n]
