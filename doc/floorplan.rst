@@ -752,7 +752,7 @@ Exceptions
        repair and ``scan_en`` gets its buffer tree
    * - func
      - ``set_max_delay -ignore_clock_latency 3.0`` and ``set_false_path -hold`` from ``vrst_n``
-     - asynchronous reset with a synchronized release
+     - ``vrst_n`` is asynchronous to ``vclk`` and reaches only the synchronizer
    * - shift
      - ``scan_en``, ``scan_mode`` held high
      - the test controller holds both for the whole shift

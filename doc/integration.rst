@@ -68,19 +68,18 @@ from every error by itself, and no error needs a reset.
 Reset
 -----
 
-``vrst_n`` may be asserted and released at any time, in any phase of ``vclk``, and must stay low
-for at least two cycles. ``vclk`` must run while it is low, also at power-up, where the outputs
-are unknown until the reset takes hold. A two-stage synchronizer samples it, and the block enters
-reset at the third rising edge that samples it low: every output takes its reset value at that
-edge, so the DMA and the encoder see no output change away from a rising edge, and a beat that the
-DMA transfers at that edge or the two before is lost (Oneida-SCL interface, Reset). Releases 1.0
-to 1.2 clear their outputs as soon as ``vrst_n`` falls, with or without a clock, so a top that
-takes 1.3 or 2.0 in their place must keep ``vclk`` running through the reset. The block is ready
-256 cycles after the release, when its kernel loader has finished, and ``s_axis_tready`` then
-rises. A reset does not reach the DMA or the timing generator: the block
-drops the rest of any frame or packet that was in progress and waits for the first beat of the
-next frame or packet. Kernel tables hold linear-interpolation kernels after a reset, so the
-driver must reload them.
+``vrst_n`` may be asserted and released at any time, in any phase of ``vclk``, and must stay low for
+at least two cycles. ``vclk`` must run while it is low, also at power-up, where the outputs are
+unknown until the reset takes hold. A two-stage synchronizer samples it, and the block enters reset
+at the second rising edge after the first that samples it low: every output takes its reset value at
+that edge, so the DMA and the encoder see no output change away from a rising edge, and a beat that
+the DMA transfers at that edge or the two before is lost (Oneida-SCL interface, Reset). Releases 1.0
+to 1.2 clear their outputs as soon as ``vrst_n`` falls, with or without a clock, so a top that takes
+1.3 or 2.0 in their place must keep ``vclk`` running through the reset. The block is ready 256
+cycles after the release, when its kernel loader has finished, and ``s_axis_tready`` then rises. A
+reset does not reach the DMA or the timing generator: the block drops the rest of any frame or
+packet that was in progress and waits for the first beat of the next frame or packet. Kernel tables
+hold linear-interpolation kernels after a reset, so the driver must reload them.
 
 Hand-off
 --------

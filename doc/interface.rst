@@ -509,20 +509,20 @@ Reset
 -----
 
 ``vrst_n`` is sampled at rising edges of ``vclk`` by two synchronizer stages, so it may fall and
-rise in any phase of ``vclk``, which must be running, and it must stay low for at least two
-cycles. The block runs on through the first two edges that sample ``vrst_n`` low. At the third,
-every output takes its reset value (``s_axis_tready``, ``m_axis_*`` and ``err_*`` low), and the
-other registers take theirs just after it, so no output changes away from a rising edge and no port
-accepts a transfer once the block is in reset. A beat accepted at any of the three edges is lost,
-and a strobe seen at them starts nothing, though one seen at the first while a line is being sent
-still sets ``err_strobe`` at the next edge. While ``vrst_n`` stays low and for three edges after it
-is sampled high every register keeps its reset value: the banks hold the reset values, no frame is
-open or pending, the line buffer is empty and the strobe history is cleared. After a scan test
-``vrst_n`` must stay low for three cycles of a running ``vclk`` after ``scan_mode`` falls. The kernel loader then
-runs for 256 cycles, and ``s_axis_tready`` first rises after it ends. From then on the block
-accepts and drops beats until the first beat of a frame or of a packet (``tuser[0]`` high), with
-no error, because the DMA may still be inside the frame or packet it was sending. A reset does
-not reach the DMA or the timing generator.
+rise in any phase of ``vclk``, which must be running, and it must stay low for at least two cycles.
+The block runs on through the first two edges that sample ``vrst_n`` low. At the next edge, whether
+or not it still samples ``vrst_n`` low, every output takes its reset value (``s_axis_tready``,
+``m_axis_*`` and ``err_*`` low), and the other registers take theirs just after it, so no output
+changes away from a rising edge and no port accepts a transfer once the block is in reset. A beat
+accepted at any of the three edges is lost, and a strobe seen at them starts nothing, though one
+seen at the first while a line is being sent still sets ``err_strobe`` at the next edge. Every
+register then keeps its reset value through the third edge that samples ``vrst_n`` high: the banks
+hold the reset values, no frame is open or pending, the line buffer is empty and the strobe history
+is cleared. After a scan test ``vrst_n`` must stay low for three cycles of a running ``vclk`` after
+``scan_mode`` falls. The kernel loader then runs for 256 cycles, and ``s_axis_tready`` first rises
+after it ends. From then on the block accepts and drops beats until the first beat of a frame or of
+a packet (``tuser[0]`` high), with no error, because the DMA may still be inside the frame or packet
+it was sending. A reset does not reach the DMA or the timing generator.
 
 Releases 1.0 to 1.2 clear every register, the outputs included, as soon as ``vrst_n`` falls, also
 without a clock, and release it two edges after it rises. They hold a ``KERNEL_DATA`` write while
